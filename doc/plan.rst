@@ -1,0 +1,487 @@
+Tigress-STE specification
+=========================
+
+Tigress-STE places and blends the tiles of a confocal slide scan into a mosaic.
+Each tile is 2048 x 2048 pixels of 16 bits and passes through the block twice.
+In the correlation pass the tile's left and top seam patches are phase-correlated
+with the matching patches of the neighbor tiles, and the position solver turns
+the two offsets into the tile's placement. In the blend pass the tile is resampled
+at that placement by bilinear interpolation, weighted by a feather ramp, and added
+into 64 x 64 mosaic blocks that stream in and out of the block. The correlation
+pass of tile n+1 runs while tile n is blended.
+
+The block is one flat level, ``tigress_ste``, closed on ASAP7 at 1.45 GHz for a
+ten-year end-of-life grade. The port list, stream formats and registers are in
+the Tigress-STE interface document. This document gives the function exactly
+enough to build a bit-exact reference model from it.
+
+Sizing parameter
+----------------
+
+``LANES`` is the number of blend lanes, 8 or 4. With 8 lanes a window beat of
+eight pixels is blended in one cycle and a tile takes about 558,000 cycles. With
+4 lanes a beat takes two cycles (pixels 0 to 3, then 4 to 7). Other values are not
+supported, because the bank schedule moves whole or half bank quads. The register
+``CAPABILITY`` reports the value.
+
+Coordinates and placement
+-------------------------
+
+Mosaic coordinates (X, Y) are in pixels, with X to the east and Y to the south.
+A tile's placement is (px, py) in 1/64 pixel, unsigned 24 bits each. Write
+``ix = px >> 6``, ``fx = px & 63``, and likewise ``iy`` and ``fy``. Tile pixel
+s(sc, sr), with source column sc and source row sr in 0 to 2047, lands between
+mosaic pixels; the output pixel at mosaic (X, Y) is interpolated from the source
+pixels at
+
+* ``sc = X - ix`` and ``sc - 1`` (horizontal pair), and
+* ``sr = Y - iy`` and ``sr - 1`` (vertical pair).
+
+A source pixel whose sc or sr lies outside 0 to 2047 reads as zero. The tile
+therefore touches mosaic columns ``ix`` to ``ix + 2047`` when fx is 0 and ``ix``
+to ``ix + 2048`` otherwise, and rows alike.
+
+Mosaic blocks lie on a fixed 64 x 64 grid, block (bx, by) holding X in 64bx to
+64bx + 63. The tile's footprint is blocks ``bx0 = ix >> 6`` to ``bx1 = (ix + 2047 + (fx != 0)) >> 6``
+and ``by0`` to ``by1`` alike, at most 33 x 33 blocks. The blend visits the
+footprint's blocks in raster order (by, then bx). The window index k counts the
+blocks of a block row from 0 at bx0.
+
+Blend pass
+----------
+
+Window stream
+~~~~~~~~~~~~~
+
+For each block of the footprint, in raster order, the image DMA sends the 64 x 64
+source window that maps onto the block, as 512 beats with ``tile_tdest`` = 0 and
+``tile_tlast`` on the 512th. Window pixel (c, r), c and r in 0 to 63, is source
+pixel ``(sc, sr) = (64 bx + c - ix, 64 by + r - iy)``, or zero outside the tile.
+Beat j of a window holds row ``r = j >> 3`` and columns ``c = 8 (j & 7)`` to
+``8 (j & 7) + 7``, pixel i of the beat being column ``8 (j & 7) + i``.
+
+Each output pixel (X, Y) = (64 bx + c, 64 by + r) needs four source pixels:
+``a = s(sc, sr)``, ``b = s(sc-1, sr)``, ``u = s(sc, sr-1)``, ``d = s(sc-1, sr-1)``.
+Inside a window they come from the same window. At the window's left edge (c = 0)
+b and d come from the previous window of the same block row (its column 63). At
+the top edge (r = 0) u and d come from the halo: the bottom row (r = 63) of the
+window directly above, kept by the tile row buffer. The top-left pixel d of
+window k at r = 0 is column 63 of the halo entry of window k-1, which window k-1
+of the current row overwrites before window k needs it, so the tile row buffer
+keeps that pixel from window k-1's top row as a 65th entry of its left-column
+history. Every neighbor whose sc or sr lies outside the
+tile is forced to zero by the lane, so stale history at a row or tile start never
+reaches the result.
+
+Interpolation
+~~~~~~~~~~~~~
+
+All arithmetic is on unsigned integers, and every division is a right shift that
+rounds down::
+
+   h0 = (64 - fx) * a + fx * b          (22 bits)
+   h1 = (64 - fx) * u + fx * d
+   v  = ((64 - fy) * h0 + fy * h1) >> 12   (16 bits)
+
+Feather weight
+~~~~~~~~~~~~~~
+
+The weight depends on the output pixel's source position (sc, sr) as defined
+above, and on the register ``FEATHER_GAIN`` (G, 16 bits)::
+
+   dx = max(0, min(sc, 2048 - sc))      (0 to 1024)
+   dy = max(0, min(sr, 2048 - sr))
+   wx = min(255, (dx * G) >> 8)
+   wy = min(255, (dy * G) >> 8)
+   w  = (wx * wy + 1 + ((wx * wy) >> 8)) >> 8     (equals floor(wx * wy / 255))
+
+Software programs ``G = floor(65280 / F)`` for a feather width of F pixels. The
+ramps rise from 0 at the tile's edge to 255 over F pixels and round down. The
+weights of tiles that overlap at a mosaic pixel add to at most 255 when F is at
+least the largest overlap, in x or in y, between any two tiles that meet at that
+pixel, diagonal neighbors included, at the worst placement that the solver can
+produce. A smaller F can saturate the weight, which sets ``STATUS.weight_sat``.
+
+Contribution
+~~~~~~~~~~~~
+
+Each lane sends the contribution ``p = v * w`` (24 bits) and the weight w (8 bits)
+of its output pixel. Lanes 2m and 2m+1 of a beat form the update of one mosaic word.
+
+Accumulator format
+~~~~~~~~~~~~~~~~~~
+
+A mosaic word is 64 bits and holds two horizontally adjacent pixels, the even
+column first::
+
+   bits 23:0   sum of pixel 2m     bits 31:24  weight of pixel 2m
+   bits 55:32  sum of pixel 2m+1   bits 63:56  weight of pixel 2m+1
+
+An update adds p into the sum and w into the weight of each pixel, each saturating
+at its maximum (16,777,215 and 255). A saturation of a sum sets the sticky status
+bit ``STATUS.sum_sat``, of a weight ``STATUS.weight_sat``. The normalized mosaic
+pixel is sum / weight, which the outside computes.
+
+Mosaic banks
+------------
+
+A block is 64 rows of 32 words. Word column m (0 to 31) of every block row lives
+in bank m, at address ``64 * slot + row``. Banks 4q to 4q+3 form bank quad q, and
+quads 2g and 2g+1 form bank group g (four groups). The 32 banks hold four blocks,
+one a slot, and block n of a tile uses slot ``n mod 4``.
+
+A refill or drain beat is one quarter of a block row: beat j of a block holds row
+``j >> 3`` and word columns ``4 (j & 7)`` to ``4 (j & 7) + 3``, word k of the beat
+in bits 64k+63:64k. It touches exactly one bank quad. A lane beat (eight output
+pixels) is also one quad's four words, so the lane, refill and drain streams each
+step through the eight quads once a block row.
+
+Slot states
+~~~~~~~~~~~
+
+A slot passes through four states: free, refill, active and drain.
+
+* Refill of block n starts when its slot is free, that is when the drain of
+  block n - 4 has sent its last beat. Refill beats are accepted in order, and the
+  refill pointer counts the accepted beats of each block.
+* A lane beat j of block n issues its word updates only once the refill pointer of
+  block n has passed j (beat j accepted on the refill port in an earlier cycle).
+  Until then the lanes hold the beat and stall.
+* The drain of block n starts when the last update of block n has been written
+  back, six cycles after its request. Drain beats leave in order.
+* The tile ends when the last block's last drain beat has been taken.
+
+Bank update pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+A lane update takes exactly six cycles from request to write-back and never loses
+its slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - Request
+     - The lane pair's request register holds the word update
+   * - 1
+     - Crossbar 1
+     - Central register stage next to the lanes
+   * - 2
+     - Crossbar 2
+     - Register stage in the bank quad's channel
+   * - 3
+     - Arbitrate
+     - The bank's input register holds the operation, which drives the SRAM address (read)
+   * - 4
+     - Accumulate
+     - SRAM read data, or the forwarded result, plus the contribution, saturated, into the result register
+   * - 5
+     - Write-back
+     - The result register drives the SRAM write
+
+Refill words take the same path length: accepted on the port in cycle 0, two
+register stages, and the bank's refill register from cycle 3. A drain read is
+requested by the block sequencer and reaches the bank's drain register three
+cycles later. Each bank grants one operation a cycle at its arbitrate stage, in
+this order:
+
+1. A lane update in the arbitrate stage always proceeds. It reads the SRAM now and
+   writes it two cycles later.
+2. A waiting refill word proceeds when no lane update is in the arbitrate stage and
+   none is two cycles away (in crossbar stage 1 for this quad), because its write
+   takes the port two cycles later. It reads nothing.
+3. A waiting drain read proceeds when no lane update or refill proceeds and no
+   write-back uses the port in this cycle. Its data leaves the bank in the next
+   cycle.
+
+Lane updates to one bank are at least eight cycles apart (sixteen with four lanes),
+because the lane stream visits every quad once per eight beats. A refill word
+therefore waits at most one cycle and a drain read at most three, and a bank's
+refill and drain registers never hold two words. Refill has priority over drain,
+so a refill word always reaches the SRAM before the lane update of the same word:
+the lane update issues in the cycle after the refill beat was accepted at the
+earliest, and so arbitrates at least one cycle after the refill word.
+
+Forwarding. An operation in the accumulate stage whose address equals that of the
+operation in the write-back stage takes the write-back stage's result in place of
+the SRAM read data, because that write lands after the read. This happens when a
+lane update arbitrates one cycle after the refill of the same word, which is the
+case when the lanes were waiting for that refill. No other overlap is possible: an
+operation two cycles ahead writes in the same cycle as the read, which the grant
+rules exclude.
+
+Hazard window. The window is fixed at the two cycles after arbitration because the
+lane updates never wait.
+
+Clock gating. Each bank group (eight banks) has a clock gate, enabled while any
+operation is in its banks' pipelines, in the crossbar stages for its quads or
+waiting in its registers. Each lane has a clock gate, enabled while its pipeline
+holds a beat and is not stalled. The correlator, the solver, the tile row buffer
+and the block sequencer have one each. Every functional clock-gate enable is
+forced on while the domain is in reset, so that a synchronous reset reaches the
+gated registers (see Resets).
+
+Tile sequence and throughput
+----------------------------
+
+A tile's blend starts when the block sequencer takes a placement from the position
+solver and ends with the last drain beat of its last block. The next placement is
+taken then. Window beats that arrive before a placement is taken wait on the
+stream. The DMA must therefore send the windows of tile n only after tile n's
+placement has been emitted on the position stream.
+
+With eight lanes a window takes 512 cycles, so a tile of 33 x 33 blocks takes
+1089 x 512 = 557,568 cycles of window beats. The patches of the next tile add
+2,048 beats on the same stream, and a pair sent while the patch buffer is busy
+stalls the stream until it is free. Filling and flushing the block pipeline
+(refill of the first block, drain of the last) takes about 1,100 cycles. The
+requirement is at most 600,000 cycles a tile at eight lanes.
+
+Correlation pass
+----------------
+
+.. include:: correlator.rst
+
+Position solve
+--------------
+
+The solver receives two offsets a tile from the correlator, in order: the left
+pair's (dxL, dyL, cL) and the top pair's (dxT, dyT, cT), offsets in 1/64 pixel
+(signed), confidences 0 to 255. It keeps the tile column ``col`` (0 to
+``GRID_COLS - 1``) and row ``row`` of the tile being solved, starting at (0, 0)
+after reset and stepping in raster order. The position row memory holds the
+placement of each column of the previous row.
+
+With ``SX = 64 * STEP_X`` and ``SY = 64 * STEP_Y`` (the nominal tile pitch in 1/64
+pixel) and the previous placements PL (the tile to the left, from this row) and PT
+(the tile above, from the position row memory):
+
+* The left candidate is ``(PL.x + SX + dxL, PL.y + dyL)``, valid when col > 0 and
+  cL >= ``CONF_THRESHOLD``.
+* The top candidate is ``(PT.x + dxT, PT.y + SY + dyT)``, valid when row > 0 and
+  cT >= ``CONF_THRESHOLD``.
+* With both valid, the placement is the confidence-weighted mean, each coordinate
+  ``(cL * xL + cT * xT) / (cL + cT)`` rounded down (a non-negative quotient of
+  unsigned values).
+* With one valid, it is that candidate. With neither, it is the nominal position
+  ``(ORIGIN_X + col * SX, ORIGIN_Y + row * SY)``, and the record's fallback bit is set.
+* Coordinates wrap modulo 2^24.
+
+The record's confidence is the larger of the valid candidates' confidences, or 0.
+The solver writes the placement into the position row memory at ``col``, emits
+the record on the position stream and offers it to the block sequencer. It solves
+the next tile only after both have taken the record.
+
+Registers and the engine
+------------------------
+
+The settings ``FEATHER_GAIN``, ``GRID_COLS``, ``STEP_X``, ``STEP_Y``,
+``ORIGIN_X``, ``ORIGIN_Y`` and ``CONF_THRESHOLD`` are levels in the cfg_clk domain
+that the engine samples: the block sequencer copies ``FEATHER_GAIN`` when it takes
+a placement, and the solver copies the rest when it starts a tile. A write during a
+tile takes effect at the next tile.
+
+Events of the engine cross to the register block as levels: the count of tiles
+blended and of placements emitted (16-bit counters in core_clk flops), and the
+sum and weight saturation flags, which stay set until cleared. The register block
+compares each counter with its own copy and sets the matching interrupt status bit
+when they differ, so no event depends on the phase of core_clk against cfg_clk.
+A write of 1 to a saturation status bit toggles a request flop in the cfg_clk
+domain, and the engine clears its flag in the single core_clk cycle after it sees
+the toggle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - core_clk
+     - 689.6 ps (1.45 GHz)
+     - SoC clock
+     - Everything but the register block
+   * - cfg_clk
+     - 1379.3 ps (725 MHz)
+     - core_clk divided by two outside the block, rising edges aligned
+     - ``cfg_regs``
+
+cfg_clk is a generated clock of core_clk, so paths between the two are timed as
+synchronous and there are no asynchronous crossings. The two trees are balanced
+against each other at the register block. The integration must hold the skew
+between the ``core_clk`` and ``cfg_clk`` ports within 10 ps at every corner, and
+the constraints apply it as source latency on cfg_clk.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and synchronous. Each is
+registered at its port and distributed through a pipelined tree, because ASAP7's
+scan flops have no asynchronous reset.
+
+* The core_clk tree has three stages: the port register, a distribution stage and
+  the leaf stage in each unit. Its input is ``core_rst_n`` low or the register
+  block in reset. The engine is in reset from the cycle after the port register
+  samples the reset until the leaf stage has released.
+* The cfg_clk tree has two stages: the port register and the leaf stage.
+* The ready and valid flops of every port (``tile_tready``, ``refill_tready``,
+  ``drain_tvalid``, ``pos_valid`` for core_clk, the AXI4-Lite ready and valid
+  flops for cfg_clk) are held in reset from the first stage of their tree and
+  release only after its last stage has released, so no port completes a transfer
+  while the logic behind it is in reset.
+* Every functional clock-gate enable is forced on while the engine is in reset.
+
+A reset of core_clk alone clears the engine: streams, lanes, banks' pipelines,
+sequencer, correlator and solver state (tile counters, column and row). Memory
+contents are not cleared. The registers keep their values. The engine's event
+counters return to 0, and the register block sees the change as an event.
+
+A reset of cfg_clk alone clears the registers to their reset values and, because
+the engine's settings would otherwise change under a running tile, also holds the
+engine in reset through its tree. The engine's ports close for the duration.
+
+Minimum length. ``core_rst_n`` must stay low for at least 16 core_clk cycles, and
+``cfg_rst_n`` for at least 8 cfg_clk cycles. Sixteen cycles cover the three tree
+stages and the longest lane and bank pipeline, whose clock gates are forced on.
+The first transfer after a reset can complete in the cycle after the ready flop
+rises.
+
+Scan
+----
+
+Full scan is inserted after the floorplan. Every flop becomes a scan flop,
+stitched by location into 32 chains, chain 31 holding the cfg_clk flops, with
+ports ``scan_in[31:0]``, ``scan_out[31:0]`` and ``scan_en``, which the RTL
+declares. ``scan_en`` drives the test enable of every clock gate. In the RTL
+``scan_out`` is tied low.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Job
+     - Memories
+   * - Tile ingress
+     - ``tile_ingress``
+     - 1
+     - Registers the tile stream and routes window beats to the row buffer and patch beats to the correlator
+     - none
+   * - Tile row buffer
+     - ``tile_row_buffer``
+     - 1
+     - Window FIFO, halo row, previous-row and left-column history; issues lane beats with their four neighbors and source positions
+     - 3 x 256x128
+   * - Blend lane
+     - ``blend_lane``
+     - LANES
+     - Neighbor masking, bilinear interpolation, feather weight, contribution
+     - none
+   * - Update crossbar
+     - ``update_crossbar``
+     - 1
+     - Request register and refill-pointer check, lane and refill words to the banks in two register stages, drain collection and drain port
+     - none
+   * - Bank unit
+     - ``bank_unit``
+     - 32
+     - Arbiter, read-modify-write pipeline with forwarding, one accumulator memory
+     - 1 x 256x64
+   * - Block sequencer
+     - ``block_sequencer``
+     - 1
+     - Tile geometry, block order, slot states, refill pointer, drain requests, refill ready
+     - none
+   * - Phase correlator
+     - ``phase_correlator``
+     - 1
+     - Patch buffer, 64-point FFT, spectrum buffer, cross-power normalization, inverse FFT, peak fit
+     - 4 x 256x128 (patch pair), 8 x 256x128 (two spectra)
+   * - Position solver
+     - ``position_solver``
+     - 1
+     - Weighted placement, position row memory, position stream
+     - 1 x 128x64
+   * - Register block
+     - ``cfg_regs``
+     - 1
+     - AXI4-Lite slave, registers, interrupt
+     - none
+   * - Reset pipeline
+     - ``reset_pipe``
+     - 2
+     - Port register and distribution stages of a reset tree
+     - none
+   * - Wrappers
+     - ``sram_256x64``, ``sram_256x128``, ``sram_128x64``, ``clock_gate``
+     -
+     - Kit memories and clock-gate cells stand only inside these
+     -
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Every unit takes ``clk`` (core_clk, or cfg_clk for ``cfg_regs``), ``rst_n`` (the
+distribution stage of its reset tree, which the unit registers once more as its
+leaf stage), ``port_rst_n`` where it owns port handshake flops (low from the
+tree's first stage until its last stage has released), ``cg_force`` (high while
+the domain is in reset, forcing its clock-gate enables) and ``scan_en``.
+
+Lane beat (tile row buffer to the lanes). One beat of LANES pixels a cycle, all
+lanes in step: ``lb_valid``, ``lb_a[LANES]``, ``lb_b[LANES]``, ``lb_u[LANES]``,
+``lb_d[LANES]`` (16 bits each, the neighbors a, b, u, d of each lane's output
+pixel, not yet masked), ``lb_sc`` (13-bit signed source column of lane 0's output
+pixel, lane i adding i), ``lb_sr`` (13-bit signed source row), and ``lb_tag``, which
+the lanes carry unchanged through their pipeline: ``{tile_last, block_last, blk_seq[2:0], beat[9:0]}``
+(blk_seq is the tile's block number modulo 8; beat counts lane beats within the
+block, 0 to 511 with eight lanes and 0 to 1023 with four). The beat and every
+lane stage advance only when ``lane_advance`` is high.
+
+Lane result (lanes to the update crossbar): ``lr_valid``, ``lr_p[LANES]`` (24
+bits), ``lr_w[LANES]`` (8 bits), ``lr_tag``. These are the lanes' head registers.
+The crossbar loads its request register from them when the refill pointer has
+passed the beat, and drives ``lane_advance`` low while the head holds a beat that
+it has not passed. The word address follows from the tag: slot = blk_seq[1:0];
+with eight lanes row = beat >> 3 and the words 4 (beat & 7) to 4 (beat & 7) + 3;
+with four lanes row = beat >> 4 and the words 2 (beat & 15) and 2 (beat & 15) + 1.
+
+Refill pointer (block sequencer to the update crossbar): ``refill_seq[2:0]`` (the
+block being refilled, or the last refilled) and ``refill_beats[9:0]`` (its beats
+accepted, 0 to 512). A lane beat of block blk_seq and refill beat index
+``j = beat`` (eight lanes) or ``beat >> 1`` (four lanes) has passed when
+blk_seq = refill_seq and j < refill_beats, or when blk_seq is one to three blocks
+older than refill_seq (modulo 8).
+
+Tile parameters (block sequencer to the row buffer, lanes and crossbar), held for
+the whole tile: ``tile_active``, ``tp_nbx`` and ``tp_nby`` (32 or 33),
+``tp_ax = ix & 63``, ``tp_ay = iy & 63``, ``tp_fx``, ``tp_fy`` (6 bits each),
+``tp_gain`` (16 bits). ``tile_active`` rises when the sequencer takes a placement
+and falls after the tile's last drain beat.
+
+Placement (position solver to the block sequencer): ``place_valid``,
+``place_x[23:0]``, ``place_y[23:0]``, ``place_ready``.
+
+Patch stream (tile ingress to the correlator): ``pb_valid``, ``pb_data[127:0]``,
+``pb_last``, ``pb_ready``. Window stream (tile ingress to the row buffer):
+``win_valid``, ``win_data[127:0]``, ``win_last``, ``win_ready``.
+
+Offset (correlator to the solver): ``cr_valid``, ``cr_dx[12:0]`` and
+``cr_dy[12:0]`` (signed, 1/64 pixel), ``cr_conf[7:0]``, ``cr_ready``. The
+correlator also drives ``patch_free``.
+
+Events and status (engine to the register block, all levels from core_clk flops):
+``tile_count[15:0]``, ``place_count[15:0]``, ``sum_sat``, ``weight_sat``,
+``blend_busy``, ``patch_free``. Saturation events (``sum_sat_evt``,
+``weight_sat_evt``) are one-cycle pulses from the bank units into the engine's
+flags. Clear requests (register block to the engine): ``sat_clear_toggle[1:0]``,
+one toggle flop for each flag.
