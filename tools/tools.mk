@@ -1,0 +1,10 @@
+# Tool commands of the flow
+
+# Synthesis, place and route, simulation, equivalence
+SYNTH_CMD ?= gatesyn
+PNR_CMD ?= laypnr
+SIM_CMD ?= poppy
+EQUIV_CMD ?= eqcheck
+
+# Run a place-and-route Tcl script: $(call pnr_run,SCRIPT,LOG)
+pnr_run = $(PNR_CMD) -exit -no_init $(1) > $(2) 2>&1
