@@ -352,6 +352,113 @@ stages and the longest lane and bank pipeline, whose clock gates are forced on.
 The first transfer after a reset can complete in the cycle after the ready flop
 rises.
 
+Timing budgets
+--------------
+
+The period is 689.6 ps, of which 20 ps is setup uncertainty. Cells are derated by
+1.1235 late and 0.9215 early (the 5% OCV times the aging derate of 1.07 and
+0.97), nets by 1.05 and 0.95, and the typical-only SRAM views by 1.177 and 0.873.
+The budgets below follow from these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Budget
+   * - SRAM read to accumulate register
+     - 218 ps clock to read data x 1.177 = 257 ps, 669.6 ps left after uncertainty, less about 25 ps flop setup
+     - about 360 ps for the forward select, the 24-bit add and saturation
+   * - Tile port to first flop
+     - 689.6 - 275 outside - 20 uncertainty, less setup or clock to output
+     - about 340 to 360 ps
+   * - Refill and drain ports
+     - 689.6 - 310 - 20, less setup or clock to output
+     - about 310 to 330 ps
+   * - Position stream
+     - 689.6 - 370 - 20, less setup or clock to output
+     - about 250 to 270 ps
+   * - AXI4-Lite (cfg_clk)
+     - 1379.3 - 690 - 20, less setup or clock to output
+     - about 620 to 640 ps
+   * - Complex multiply, 16 x 16
+     - A multiply and a 33-bit add are about 700 ps of aged cells
+     - three register stages
+   * - Crossbar span
+     - About 100 ps of repeated M5/M6 wire a 200 um hop at 80 ps transitions
+     - at most 200 um between registers
+
+The blend of a tile at eight lanes takes 1089 x 512 = 557,568 cycles of window
+beats when the placement is not block-aligned. The patches of the next tile add
+2,048 beats, a stall behind a busy patch buffer is at most about 7,000 cycles,
+and the refill of the first block and the drain of the last add about 1,100. The
+total, about 568,000 cycles, leaves 5.4% of the 600,000-cycle limit.
+
+Floorplan
+---------
+
+The outline is an L: a 3:2 rectangle whose northeast corner, 40% of the width by
+45% of the height, belongs to the host-interface block, so the L has 0.82 of the
+rectangle's area. Utilization is (standard cells + macros) / L area, 62% on the
+synthesized netlist. The macros take 43,899 um2 (32 x 16.72 x 42.0, 15 x 16.72 x
+84.0 and one 16.72 x 21.6). With about 11,000 um2 of cells the L is about
+88,900 um2, the rectangle about 403 x 269 um and the notch about 161 x 121 um.
+The floorplan script recomputes every coordinate from the netlist, and the
+figures here are for that estimate.
+
+Every macro stands in a column pair: two stacks whose pin edges face a shared
+10 um channel, the left stack mirrored (MY) and the right stack R0. Column pairs
+stand back to back 4 um apart, and every macro keeps a 2 um halo. A column pair
+is 2 x 16.72 + 10 = 43.4 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um, for the estimate)
+     - Contents
+   * - Bank array
+     - x 25 to 401, y 2 to 86
+     - 32 accumulator macros in 8 column pairs of 2 x 2 (8 x 43.4 + 7 x 4 = 376 um). Column pair q holds bank quad q, and its channel holds the four bank units.
+   * - West memory array
+     - x 2 to 188, y 99 to 267
+     - 15 tall macros in 4 column pairs of 2 x 2: the tile row buffer nearest the lanes, the patch buffer at the west edge, the spectra between. The FFT and buffer logic fill the channels.
+   * - Lane band
+     - x 188 to 403, y 86 to 148, and x 2 to 188, y 86 to 99
+     - Lanes above the middle of the bank array, crossbar, block sequencer
+   * - Notch corner
+     - x 188 to 242, y 99 to 267
+     - Solver and position memory, register block, cross-power and peak fit
+   * - West foot
+     - x 2 to 25, y 2 to 99
+     - Tile ingress
+
+The tile stream pins sit on the west edge at the west foot, the refill and drain
+pins on the south edge under the bank channels that they feed, and the position,
+register, interrupt, scan, clock and reset pins on the notch's inner edges, with
+the clocks at the inner corner. The crossbar runs from the lanes down into the
+eight channels in its two register stages and does not turn the notch's corner.
+
+The notch gets placement and routing blockages on every layer and no rows. The
+power grid uses M1 and M2 rails, M5 and M6 straps, and wide M8 and M9 straps,
+which are the block's supply pins and carry nothing else. Each macro gets M5
+straps over its M4 supply pins. Signals route on M1 to M7. Static IR drop is held
+to 2% a rail, with 2.5 mW for each 256x64 macro, 4 mW for each 256x128 and
+1.5 mW for the 128x64 added to the cells' power.
+
+Clock tree
+~~~~~~~~~~
+
+The core_clk trunk runs from the root at the notch's inner corner to the last
+buffer level ahead of the leaf buffers and clock gates. Its buffers are placed by
+script at the region centers, and it is routed on M5 to M7 under a double-width,
+double-spacing rule, so that at least 95% of its wirelength lies on those layers.
+The SRAM clock pins are balanced with the flops and get no planned lead, because a
+lead made of buffer delay shrinks at FF, where the SRAMs' hold binds. Hold at the
+SRAM inputs is repaired with delay buffers in the channels. Skew over all
+core_clk sinks, flops and SRAMs, stays within 60 ps at every corner, and the
+cfg_clk tree is balanced against core_clk at the register block.
+
 Scan
 ----
 
