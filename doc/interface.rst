@@ -397,7 +397,7 @@ Where requests meet
    * - Drain of a block against its last updates
      - The drain starts after the last update has been written back.
    * - Refill or drain against a lane update in one bank
-     - The lane update keeps its slot. Refill waits at most one cycle, drain at most three, and the waiting stream's port may drop ready.
+     - The lane update keeps its slot. Refill waits at most one cycle, drain at most four, and the waiting stream's port may drop ready.
    * - Patch beats against window beats
      - Beats are taken in stream order. A beat that its unit cannot take stalls the stream, including beats for the other unit behind it.
    * - Register write against the engine's use

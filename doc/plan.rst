@@ -143,7 +143,10 @@ A slot passes through four states: free, refill, active and drain.
 
 * Refill of block n starts when its slot is free, that is when the drain of
   block n - 4 has sent its last beat. Refill beats are accepted in order, and the
-  refill pointer counts the accepted beats of each block.
+  refill pointer counts the accepted beats of each block. The pointer returns to
+  block 0 with no beats when a tile starts. A tile of 1089 blocks ends on block
+  number 0 modulo 8, so a pointer left over from the last tile would pass the next
+  tile's first lane beats before their refill.
 * A lane beat j of block n issues its word updates only once the refill pointer of
   block n has passed j (beat j accepted on the refill port in an earlier cycle).
   Until then the lanes hold the beat and stall.
@@ -191,7 +194,7 @@ this order:
 1. A lane update in the arbitrate stage always proceeds. It reads the SRAM now and
    writes it two cycles later.
 2. A waiting refill word proceeds when no lane update is in the arbitrate stage and
-   none is two cycles away (in crossbar stage 1 for this quad), because its write
+   none is two cycles away (in crossbar stage 1 for this bank), because its write
    takes the port two cycles later. It reads nothing.
 3. A waiting drain read proceeds when no lane update or refill proceeds and no
    write-back uses the port in this cycle. Its data leaves the bank in the next
@@ -199,8 +202,14 @@ this order:
 
 Lane updates to one bank are at least eight cycles apart (sixteen with four lanes),
 because the lane stream visits every quad once per eight beats. A refill word
-therefore waits at most one cycle and a drain read at most three, and a bank's
-refill and drain registers never hold two words. Refill has priority over drain,
+therefore waits at most one cycle and a drain read at most four, and a bank's
+refill and drain registers never hold two words. The drain wait of four arises
+when a lane update arbitrates in cycle t, a waiting refill is granted in t + 1,
+and their write-backs take t + 2 and t + 3. The drain collection absorbs a
+four-cycle skew between the banks of a quad. With four lanes the check in rule 2
+looks at crossbar stage 1 for the bank itself, not for the whole quad: a quad-wide
+check lets the other half-beat hold the refill back until after the bank's own
+update has read the word. Refill has priority over drain,
 so a refill word always reaches the SRAM before the lane update of the same word:
 the lane update issues in the cycle after the refill beat was accepted at the
 earliest, and so arbitrates at least one cycle after the refill word.
@@ -223,6 +232,8 @@ holds a beat and is not stalled. The correlator, the solver, the tile row buffer
 and the block sequencer have one each. Every functional clock-gate enable is
 forced on while the domain is in reset, so that a synchronous reset reaches the
 gated registers (see Resets).
+
+.. include:: protocol_check.rst
 
 Tile sequence and throughput
 ----------------------------
@@ -265,7 +276,8 @@ pixel) and the previous placements PL (the tile to the left, from this row) and 
   cT >= ``CONF_THRESHOLD``.
 * With both valid, the placement is the confidence-weighted mean, each coordinate
   ``(cL * xL + cT * xT) / (cL + cT)`` rounded down (a non-negative quotient of
-  unsigned values).
+  unsigned values). When both confidences are 0, which a ``CONF_THRESHOLD`` of 0
+  allows, the weights count as equal and each coordinate is ``(xL + xT) >> 1``.
 * With one valid, it is that candidate. With neither, it is the nominal position
   ``(ORIGIN_X + col * SX, ORIGIN_Y + row * SY)``, and the record's fallback bit is set.
 * Coordinates wrap modulo 2^24.
