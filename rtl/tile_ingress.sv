@@ -1,0 +1,124 @@
+// Tile stream ingress
+module tile_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         port_rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         cg_force,
+  input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [127:0] tile_tdata,
+  input  logic         tile_tvalid,
+  input  logic         tile_tlast,
+  input  logic         tile_tdest,
+  output logic         tile_tready,
+
+  output logic         win_valid,
+  output logic [127:0] win_data,
+  output logic         win_last,
+  input  logic         win_ready,
+
+  output logic         pb_valid,
+  output logic [127:0] pb_data,
+  output logic         pb_last,
+  input  logic         pb_ready
+);
+
+  // The ingress has no clock gate, so cg_force and scan_en go unused here.
+  localparam int DEPTH = 4;
+
+  logic         rst_leaf_n;
+  logic [127:0] rx_data;
+  logic         rx_tvalid;
+  logic         rx_last;
+  logic         rx_dest;
+  logic         rx_taken;
+  logic         rx_valid;
+  logic [127:0] skid_data [DEPTH];
+  logic         skid_last [DEPTH];
+  logic         skid_dest [DEPTH];
+  logic [1:0]   write_ptr;
+  logic [1:0]   read_ptr;
+  logic [2:0]   count;
+  logic [2:0]   count_next;
+  logic         head_valid;
+  logic         head_dest;
+  logic         pop;
+
+  // Register the leaf reset
+  always_ff @(posedge clk) begin
+    rst_leaf_n <= rst_n;
+  end
+
+  // Register the port inputs
+  always_ff @(posedge clk) begin
+    rx_data <= tile_tdata;
+    rx_tvalid <= tile_tvalid;
+    rx_last <= tile_tlast;
+    rx_dest <= tile_tdest;
+  end
+
+  // Remember whether the port was ready
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      rx_taken <= 1'b0;
+    end else begin
+      rx_taken <= tile_tready;
+    end
+  end
+
+  assign rx_valid = rx_tvalid & rx_taken;
+
+  // Split the head beat by destination
+  assign head_valid = (count != 3'd0);
+  assign head_dest = skid_dest[read_ptr];
+  assign pop = head_valid & (head_dest ? pb_ready : win_ready);
+
+  assign win_valid = head_valid & ~head_dest;
+  assign win_data = skid_data[read_ptr];
+  assign win_last = skid_last[read_ptr];
+  assign pb_valid = head_valid & head_dest;
+  assign pb_data = skid_data[read_ptr];
+  assign pb_last = skid_last[read_ptr];
+
+  // Write the skid buffer
+  always_ff @(posedge clk) begin
+    if (rx_valid) begin
+      skid_data[write_ptr] <= rx_data;
+      skid_last[write_ptr] <= rx_last;
+      skid_dest[write_ptr] <= rx_dest;
+    end
+  end
+
+  // Step the pointers and the count
+  assign count_next = count + {2'b00, rx_valid} - {2'b00, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_leaf_n) begin
+      write_ptr <= 2'd0;
+      read_ptr <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      if (rx_valid) begin
+        write_ptr <= write_ptr + 2'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 2'd1;
+      end
+      count <= count_next;
+    end
+  end
+
+  // Offer ready while a beat in flight still fits
+  // A beat may be in the input register and another taken this cycle, so
+  // ready counts the current ready as one more beat on its way.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      tile_tready <= 1'b0;
+    end else begin
+      tile_tready <= ({1'b0, count_next} + {3'b000, tile_tready}) < 4'(DEPTH);
+    end
+  end
+
+endmodule
