@@ -277,7 +277,7 @@ pixel) and the previous placements PL (the tile to the left, from this row) and 
 * With both valid, the placement is the confidence-weighted mean, each coordinate
   ``(cL * xL + cT * xT) / (cL + cT)`` rounded down (a non-negative quotient of
   unsigned values). When both confidences are 0, which a ``CONF_THRESHOLD`` of 0
-  allows, the weights count as equal and each coordinate is ``(xL + xT) >> 1``.
+  allows, the placement is the left candidate.
 * With one valid, it is that candidate. With neither, it is the nominal position
   ``(ORIGIN_X + col * SX, ORIGIN_Y + row * SY)``, and the record's fallback bit is set.
 * Coordinates wrap modulo 2^24.
@@ -302,8 +302,15 @@ sum and weight saturation flags, which stay set until cleared. The register bloc
 compares each counter with its own copy and sets the matching interrupt status bit
 when they differ, so no event depends on the phase of core_clk against cfg_clk.
 A write of 1 to a saturation status bit toggles a request flop in the cfg_clk
-domain, and the engine clears its flag in the single core_clk cycle after it sees
-the toggle.
+domain. The engine registers the toggle once more and clears its flag exactly two
+core_clk cycles after the toggle flop changes, on an edge that cfg_clk shares, so
+a flag that an event sets just before the clear is still sampled by the register
+block. An event in the cycle of the clear wins, and the flag stays set.
+
+The solver copies its settings when it takes a tile's left offset. PLACE_COUNT
+counts the records taken on the position stream. The row buffer takes exactly
+nbx x nby x 512 window beats a tile, and ``tile_active`` is low for at least one
+cycle between tiles.
 
 Clocks
 ------

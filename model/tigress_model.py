@@ -385,12 +385,13 @@ class PositionSolver:
         fallback = not candidates
         if len(candidates) == 2:
             (x_left, y_left, weight_left), (x_top, y_top, weight_top) = candidates
-            # Weigh both alike when both confidences are 0 (only with CONF_THRESHOLD 0)
-            if weight_left + weight_top == 0:
-                weight_left = weight_top = 1
+            # Take the left candidate when both confidences are 0 (only with CONF_THRESHOLD 0)
             total = weight_left + weight_top
-            x = (weight_left * x_left + weight_top * x_top) // total
-            y = (weight_left * y_left + weight_top * y_top) // total
+            if total == 0:
+                x, y = x_left, y_left
+            else:
+                x = (weight_left * x_left + weight_top * x_top) // total
+                y = (weight_left * y_left + weight_top * y_top) // total
         elif candidates:
             x, y, _ = candidates[0]
         else:

@@ -1,5 +1,7 @@
 // Reset tree stages
-module reset_pipe (
+module reset_pipe #(
+  parameter bit DISTRIBUTE = 1'b1
+) (
   input  logic clk,
   input  logic reset_in_n,
   output logic first_n,
@@ -10,10 +12,23 @@ module reset_pipe (
 
   logic leaf_copy_n;
 
-  // Register the port, then the distribution stage
+  // Register the port
   always_ff @(posedge clk) begin
     first_n <= reset_in_n;
-    dist_rst_n <= first_n;
+  end
+
+  // Add the distribution stage of a three-stage tree
+  // A two-stage tree passes the port register straight to the leaf stages.
+  if (DISTRIBUTE) begin : g_distribute
+    always_ff @(posedge clk) begin
+      dist_rst_n <= first_n;
+    end
+  end else begin : g_direct
+    assign dist_rst_n = first_n;
+  end
+
+  // Copy the leaf stage
+  always_ff @(posedge clk) begin
     leaf_copy_n <= dist_rst_n;
   end
 
