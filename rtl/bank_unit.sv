@@ -1,0 +1,209 @@
+// Bank unit
+module bank_unit (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Crossbar stage 2 and the lookahead from stage 1
+  input  logic        lane_valid,
+  input  logic        lane_soon,
+  input  logic [7:0]  lane_addr,
+  input  logic [63:0] lane_word,
+  input  logic        refill_valid,
+  input  logic [7:0]  refill_addr,
+  input  logic [63:0] refill_word,
+  input  logic        drain_valid,
+  input  logic [7:0]  drain_addr,
+
+  // Drain data to the collection
+  input  logic        drain_take,
+  output logic        drain_full,
+  output logic [63:0] drain_data,
+
+  // Group clock enable and saturation events
+  output logic        busy,
+  output logic        sum_sat_evt,
+  output logic        weight_sat_evt
+);
+
+  logic        leaf_rst_n;
+
+  // Arbitrate stage
+  logic        arb_valid;
+  logic [7:0]  arb_addr;
+  logic [63:0] arb_word;
+  logic        refill_wait;
+  logic        drain_wait;
+  logic [7:0]  drain_wait_addr;
+  logic        refill_go;
+  logic        drain_go;
+
+  // Accumulate stage
+  logic        acc_valid;
+  logic        acc_read;
+  logic        acc_forward;
+  logic [7:0]  acc_addr;
+  logic [63:0] acc_word;
+  logic [63:0] acc_base;
+  logic [24:0] sum_even;
+  logic [24:0] sum_odd;
+  logic [8:0]  weight_even;
+  logic [8:0]  weight_odd;
+  logic [63:0] acc_sum;
+  logic [3:0]  acc_carry;
+
+  // Write-back stage
+  logic        wb_valid;
+  logic [7:0]  wb_addr;
+  logic [63:0] wb_sum;
+  logic [3:0]  wb_carry;
+  logic [63:0] wb_word;
+
+  // Drain read tracking
+  logic        drain_pending;
+  logic        drain_read;
+
+  // Memory port
+  logic        mem_enable;
+  logic [7:0]  mem_addr;
+  logic [63:0] mem_read_data;
+
+  // Register the leaf reset
+  always_ff @(posedge clk) begin
+    leaf_rst_n <= rst_n;
+  end
+
+  // Load the input register and the refill and drain flags
+  // The refill word and its address stay in the quad's crossbar stage until the
+  // grant, because the next refill word of the quad comes eight beats later.
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      arb_valid <= 1'b0;
+      refill_wait <= 1'b0;
+      drain_wait <= 1'b0;
+    end else begin
+      arb_valid <= lane_valid;
+      refill_wait <= refill_valid | (refill_wait & ~refill_go);
+      drain_wait <= drain_valid | (drain_wait & ~drain_go);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arb_addr <= lane_addr;
+    arb_word <= lane_word;
+    if (drain_valid) begin
+      drain_wait_addr <= drain_addr;
+    end
+  end
+
+  // Grant lane, then refill, then drain
+  // A refill writes two cycles after its grant, so it must not be granted
+  // when a lane update will arbitrate in that cycle.
+  assign refill_go = refill_wait & ~arb_valid & ~lane_soon;
+  assign drain_go = drain_wait & ~arb_valid & ~refill_go & ~wb_valid & ~drain_pending;
+
+  // Drive the memory port
+  assign mem_enable = wb_valid | arb_valid | drain_go;
+  assign mem_addr = wb_valid ? wb_addr : (arb_valid ? arb_addr : drain_wait_addr);
+
+  sram_256x64 u_sram (
+    .clk        (clk),
+    .enable     (mem_enable),
+    .write      (wb_valid),
+    .address    (mem_addr),
+    .write_data (wb_word),
+    .read_data  (mem_read_data)
+  );
+
+  // Move the granted operation to the accumulate stage
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      acc_valid <= 1'b0;
+    end else begin
+      acc_valid <= arb_valid | refill_go;
+    end
+  end
+
+  // The write-back lands after this read, so an equal address takes its result
+  // A refill adds its word to zero in place of a separate bypass, which keeps
+  // a multiplexer off the path from the read data.
+  always_ff @(posedge clk) begin
+    acc_forward <= arb_valid & acc_valid & (acc_addr == arb_addr);
+    acc_read <= arb_valid & ~(acc_valid & (acc_addr == arb_addr));
+    acc_addr <= arb_valid ? arb_addr : refill_addr;
+    acc_word <= arb_valid ? arb_word : refill_word;
+  end
+
+  // Add both pixels, keeping the carries
+  assign acc_base = ({64{acc_forward}} & wb_word) | ({64{acc_read}} & mem_read_data);
+  assign sum_even = {1'b0, acc_base[23:0]} + {1'b0, acc_word[23:0]};
+  assign weight_even = {1'b0, acc_base[31:24]} + {1'b0, acc_word[31:24]};
+  assign sum_odd = {1'b0, acc_base[55:32]} + {1'b0, acc_word[55:32]};
+  assign weight_odd = {1'b0, acc_base[63:56]} + {1'b0, acc_word[63:56]};
+
+  assign acc_sum = {weight_odd[7:0], sum_odd[23:0], weight_even[7:0], sum_even[23:0]};
+  assign acc_carry = {weight_odd[8], sum_odd[24], weight_even[8], sum_even[24]};
+
+  // Register the sum and its carries for write-back
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      wb_valid <= 1'b0;
+    end else begin
+      wb_valid <= acc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_addr <= acc_addr;
+    wb_sum <= acc_sum;
+    wb_carry <= acc_carry;
+  end
+
+  // Saturate in the write-back stage, off the path from the read data
+  assign wb_word = {wb_sum[63:56] | {8{wb_carry[3]}},
+                    wb_sum[55:32] | {24{wb_carry[2]}},
+                    wb_sum[31:24] | {8{wb_carry[1]}},
+                    wb_sum[23:0] | {24{wb_carry[0]}}};
+
+  // Signal saturation in the write-back cycle
+  assign sum_sat_evt = wb_valid & (wb_carry[0] | wb_carry[2]);
+  assign weight_sat_evt = wb_valid & (wb_carry[1] | wb_carry[3]);
+
+  // Capture drain data in the cycle after the read and hold it until taken
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      drain_pending <= 1'b0;
+      drain_read <= 1'b0;
+      drain_full <= 1'b0;
+    end else begin
+      drain_pending <= drain_go | (drain_pending & ~drain_take);
+      drain_read <= drain_go;
+      drain_full <= drain_read | (drain_full & ~drain_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_read) begin
+      drain_data <= mem_read_data;
+    end
+  end
+
+  // Keep the group clock running while any operation is here
+  assign busy = arb_valid | refill_wait | drain_wait | acc_valid | wb_valid | drain_pending;
+
+  // Check the schedule
+  always_ff @(posedge clk) begin
+    if (leaf_rst_n) begin
+      port_collision: assert (!(wb_valid && arb_valid));
+      refill_overrun: assert (!(refill_valid && refill_wait && !refill_go));
+      drain_overrun: assert (!(drain_valid && drain_wait && !drain_go));
+      early_take: assert (!(drain_take && !drain_full));
+    end
+  end
+
+  // Check that a lane update seen in crossbar stage 1 writes back in cycle 5
+  lane_arrives: assert property (@(posedge clk) disable iff (!leaf_rst_n)
+    lane_soon |=> lane_valid);
+  lane_writeback: assert property (@(posedge clk) disable iff (!leaf_rst_n)
+    $past(lane_valid, 3) |-> (wb_valid && wb_addr == $past(arb_addr, 2)));
+
+endmodule

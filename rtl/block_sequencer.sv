@@ -1,0 +1,234 @@
+// Block sequencer
+module block_sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        port_rst_n,
+  input  logic        cg_force,
+  input  logic        scan_en,
+
+  // Placement from the position solver
+  input  logic        place_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [23:0] place_x,
+  input  logic [23:0] place_y,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        place_ready,
+  input  logic [15:0] cfg_gain,
+
+  // Tile parameters
+  output logic        tile_active,
+  output logic [5:0]  tp_nbx,
+  output logic [5:0]  tp_nby,
+  output logic [5:0]  tp_ax,
+  output logic [5:0]  tp_ay,
+  output logic [5:0]  tp_fx,
+  output logic [5:0]  tp_fy,
+  output logic [15:0] tp_gain,
+
+  // Refill pointer and refill ready
+  output logic [2:0]  refill_seq,
+  output logic [9:0]  refill_beats,
+  input  logic        refill_tvalid,
+  output logic        refill_tready,
+
+  // Drain read requests and progress from the crossbar
+  output logic        dr_valid,
+  output logic [2:0]  dr_quad,
+  output logic [7:0]  dr_addr,
+  input  logic        block_written,
+  input  logic        drain_collected,
+  input  logic        drain_block_sent,
+
+  // Saturation flags
+  input  logic [31:0] sum_sat_evt,
+  input  logic [31:0] weight_sat_evt,
+  input  logic [1:0]  sat_clear_toggle,
+  output logic        sum_sat,
+  output logic        weight_sat,
+
+  // Events and status
+  output logic [15:0] tile_count,
+  output logic        blend_busy
+);
+
+  // Sixteen beats in flight keep at most two reads per bank between request and collection
+  localparam int DRAIN_CREDITS = 16;
+
+  logic        leaf_rst_n;
+  logic        gclk;
+  logic        gate_enable;
+
+  // Placement
+  logic        place_take;
+  logic        wide_x;
+  logic        wide_y;
+  logic [10:0] last_block;
+
+  // Refill pointer
+  logic [10:0] refill_block;
+  logic        refill_take;
+  logic        refill_advance;
+  logic [2:0]  slots_used;
+
+  // Drain requests
+  logic [2:0]  drain_blocks_ready;
+  logic [1:0]  drain_slot;
+  logic [8:0]  drain_beat;
+  logic        drain_issue;
+  logic        drain_block_issued;
+  logic [4:0]  drain_in_flight;
+  logic [10:0] sent_blocks;
+  logic        tile_done;
+
+  // Saturation flags
+  logic [1:0]  clear_seen;
+  logic [1:0]  sat_clear;
+
+  // Register the leaf reset
+  always_ff @(posedge clk) begin
+    leaf_rst_n <= rst_n;
+  end
+
+  // Gate the clock between tiles
+  assign gate_enable = cg_force | tile_active | place_valid;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
+
+  // Take a placement when idle
+  assign place_ready = leaf_rst_n & ~tile_active;
+  assign place_take = place_valid & place_ready;
+
+  // Derive the footprint, 33 blocks unless the tile sits on the block grid
+  assign wide_x = (place_x[11:0] != 12'd0);
+  assign wide_y = (place_y[11:0] != 12'd0);
+
+  always_ff @(posedge gclk) begin
+    if (place_take) begin
+      tp_nbx <= wide_x ? 6'd33 : 6'd32;
+      tp_nby <= wide_y ? 6'd33 : 6'd32;
+      tp_ax <= place_x[11:6];
+      tp_ay <= place_y[11:6];
+      tp_fx <= place_x[5:0];
+      tp_fy <= place_y[5:0];
+      tp_gain <= cfg_gain;
+      case ({wide_x, wide_y})
+        2'b00:   last_block <= 11'd1023;
+        2'b11:   last_block <= 11'd1088;
+        default: last_block <= 11'd1055;
+      endcase
+    end
+  end
+
+  // Count refill beats, then move to the next block once its slot is free
+  assign refill_take = refill_tvalid & refill_tready;
+  assign refill_advance = tile_active & refill_beats[9] & (refill_block != last_block) & ~slots_used[2];
+  assign refill_seq = refill_block[2:0];
+
+  always_ff @(posedge gclk) begin
+    if (!leaf_rst_n) begin
+      refill_block <= '0;
+      refill_beats <= '0;
+    end else if (place_take) begin
+      refill_block <= '0;
+      refill_beats <= '0;
+    end else if (refill_advance) begin
+      refill_block <= refill_block + 11'd1;
+      refill_beats <= '0;
+    end else begin
+      refill_beats <= refill_beats + 10'(refill_take);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!port_rst_n) begin
+      refill_tready <= 1'b0;
+    end else if (place_take | refill_advance) begin
+      refill_tready <= 1'b1;
+    end else if (refill_take & (refill_beats == 10'd511)) begin
+      refill_tready <= 1'b0;
+    end
+  end
+
+  // Count the slots held from refill start to the last drain beat sent
+  always_ff @(posedge gclk) begin
+    if (!leaf_rst_n) begin
+      slots_used <= '0;
+    end else if (place_take) begin
+      slots_used <= 3'd1;
+    end else begin
+      slots_used <= slots_used + 3'(refill_advance) - 3'(drain_block_sent);
+    end
+  end
+
+  // Issue drain reads of written blocks in beat order, within the credit
+  assign drain_issue = tile_active & (drain_blocks_ready != 3'd0) & (drain_in_flight < 5'(DRAIN_CREDITS));
+  assign drain_block_issued = drain_issue & (&drain_beat);
+
+  always_ff @(posedge gclk) begin
+    if (!leaf_rst_n) begin
+      drain_blocks_ready <= '0;
+      drain_slot <= '0;
+      drain_beat <= '0;
+      drain_in_flight <= '0;
+      dr_valid <= 1'b0;
+    end else if (place_take) begin
+      drain_slot <= '0;
+    end else begin
+      drain_blocks_ready <= drain_blocks_ready + 3'(block_written) - 3'(drain_block_issued);
+      drain_slot <= drain_slot + 2'(drain_block_issued);
+      drain_beat <= drain_beat + 9'(drain_issue);
+      drain_in_flight <= drain_in_flight + 5'(drain_issue) - 5'(drain_collected);
+      dr_valid <= drain_issue;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    dr_quad <= drain_beat[2:0];
+    dr_addr <= {drain_slot, drain_beat[8:3]};
+  end
+
+  // End the tile with the last block's last drain beat
+  assign tile_done = drain_block_sent & (sent_blocks == last_block);
+
+  always_ff @(posedge gclk) begin
+    if (!leaf_rst_n) begin
+      tile_active <= 1'b0;
+      sent_blocks <= '0;
+      tile_count <= '0;
+    end else if (place_take) begin
+      tile_active <= 1'b1;
+      sent_blocks <= '0;
+    end else begin
+      sent_blocks <= sent_blocks + 11'(drain_block_sent);
+      if (tile_done) begin
+        tile_active <= 1'b0;
+        tile_count <= tile_count + 16'd1;
+      end
+    end
+  end
+
+  assign blend_busy = tile_active;
+
+  // Clear a flag in the cycle after its toggle is seen, unless an event sets it
+  // These flops stay on the free-running clock, so a clear request is seen
+  // between tiles as well.
+  assign sat_clear = sat_clear_toggle ^ clear_seen;
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      clear_seen <= '0;
+      sum_sat <= 1'b0;
+      weight_sat <= 1'b0;
+    end else begin
+      clear_seen <= sat_clear_toggle;
+      sum_sat <= (|sum_sat_evt) | (sum_sat & ~sat_clear[0]);
+      weight_sat <= (|weight_sat_evt) | (weight_sat & ~sat_clear[1]);
+    end
+  end
+
+endmodule

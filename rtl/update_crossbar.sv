@@ -1,0 +1,346 @@
+// Update crossbar
+module update_crossbar #(
+  parameter int LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  port_rst_n,
+  input  logic                  cg_force,
+  input  logic                  scan_en,
+
+  // Lane results
+  input  logic                  lr_valid,
+  input  logic [LANES*24-1:0]   lr_p,
+  input  logic [LANES*8-1:0]    lr_w,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [14:0]           lr_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                  lane_advance,
+
+  // Refill pointer and refill port
+  input  logic [2:0]            refill_seq,
+  input  logic [9:0]            refill_beats,
+  input  logic [255:0]          refill_tdata,
+  input  logic                  refill_tvalid,
+  input  logic                  refill_tready,
+
+  // Drain read requests
+  input  logic                  dr_valid,
+  input  logic [2:0]            dr_quad,
+  input  logic [7:0]            dr_addr,
+
+  // Progress to the block sequencer
+  output logic                  block_written,
+  output logic                  drain_collected,
+  output logic                  drain_block_sent,
+
+  // Drain port
+  output logic [255:0]          drain_tdata,
+  output logic                  drain_tvalid,
+  output logic                  drain_tlast,
+  input  logic                  drain_tready,
+
+  // Bank units
+  output logic [3:0]            bank_group_clk,
+  output logic [31:0]           bk_lane_valid,
+  output logic [31:0]           bk_lane_soon,
+  output logic [255:0]          bk_lane_addr,
+  output logic [2047:0]         bk_lane_word,
+  output logic [31:0]           bk_refill_valid,
+  output logic [255:0]          bk_refill_addr,
+  output logic [2047:0]         bk_refill_word,
+  output logic [31:0]           bk_drain_valid,
+  output logic [255:0]          bk_drain_addr,
+  output logic [31:0]           bk_drain_take,
+  input  logic [31:0]           bk_drain_full,
+  input  logic [2047:0]         bk_drain_data,
+  input  logic [31:0]           bk_busy
+);
+
+  // A request carries LANES / 2 words and covers one segment of that many banks
+  localparam int WORDS = LANES / 2;
+  localparam int SEGMENTS = 32 / WORDS;
+  localparam int SEG_BITS = $clog2(SEGMENTS);
+
+  logic                 leaf_rst_n;
+
+  // Lane head fields
+  logic [2:0]           head_seq;
+  logic [9:0]           head_beat;
+  logic [9:0]           head_refill_beat;
+  logic [2:0]           head_age;
+  logic                 passed;
+  logic                 lane_take;
+  logic [WORDS*64-1:0]  head_words;
+
+  // Request register
+  logic                 req_valid;
+  logic                 req_last;
+  logic [SEG_BITS-1:0]  req_seg;
+  logic [7:0]           req_addr;
+  logic [WORDS*64-1:0]  req_words;
+
+  // Crossbar stage 1
+  logic [31:0]          s1_lane_bank;
+  logic [7:0]           s1_lane_addr;
+  logic [WORDS*64-1:0]  s1_lane_words;
+  logic                 s1_last;
+  logic                 refill_take;
+  logic [7:0]           s1_refill_quad;
+  logic [7:0]           s1_refill_addr;
+  logic [255:0]         s1_refill_words;
+  logic [7:0]           s1_drain_quad;
+  logic [7:0]           s1_drain_addr;
+
+  // Crossbar stage 2 occupancy
+  logic [7:0]           s2_busy;
+
+  // Write-back tracking of the block's last update
+  logic [3:0]           written_pipe;
+
+  // Drain collection and port buffer
+  logic [8:0]           drain_count;
+  logic [7:0]           quad_ready;
+  logic [2:0]           collect_quad;
+  logic                 collect;
+  logic [7:0]           take_quad;
+  logic [255:0]         collect_words;
+  logic                 collect_last;
+  logic                 out_free;
+  logic                 skid_valid;
+  logic [255:0]         skid_data;
+  logic                 skid_last;
+
+  // Clock gating
+  logic [3:0]           group_enable;
+
+  // Register the leaf reset
+  always_ff @(posedge clk) begin
+    leaf_rst_n <= rst_n;
+  end
+
+  // Check the lane head against the refill pointer
+  assign head_seq = lr_tag[12:10];
+  assign head_beat = lr_tag[9:0];
+  assign head_refill_beat = head_beat >> (SEG_BITS - 3);
+  assign head_age = refill_seq - head_seq;
+  assign passed = ((head_age == 3'd0) & (head_refill_beat < refill_beats))
+                | ((head_age != 3'd0) & ~head_age[2]);
+  assign lane_take = lr_valid & passed;
+  assign lane_advance = ~lr_valid | passed;
+
+  // Pair the lanes into accumulator words
+  for (genvar m = 0; m < WORDS; m++) begin : g_pair
+    assign head_words[64*m +: 64] = {lr_w[8*(2*m+1) +: 8], lr_p[24*(2*m+1) +: 24],
+                                     lr_w[8*(2*m) +: 8], lr_p[24*(2*m) +: 24]};
+  end
+
+  // Load the request register
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      req_valid <= 1'b0;
+      req_last <= 1'b0;
+    end else begin
+      req_valid <= lane_take;
+      req_last <= lane_take & lr_tag[13];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_seg <= head_beat[SEG_BITS-1:0];
+    req_addr <= {head_seq[1:0], head_beat[SEG_BITS+5:SEG_BITS]};
+    req_words <= head_words;
+  end
+
+  // Load stage 1 with lane words, refill words and drain reads
+  assign refill_take = refill_tvalid & refill_tready;
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      s1_lane_bank <= '0;
+      s1_last <= 1'b0;
+      s1_refill_quad <= '0;
+      s1_drain_quad <= '0;
+    end else begin
+      for (int b = 0; b < 32; b++) begin
+        s1_lane_bank[b] <= req_valid & (req_seg == SEG_BITS'(b / WORDS));
+      end
+      s1_last <= req_last;
+      for (int q = 0; q < 8; q++) begin
+        s1_refill_quad[q] <= refill_take & (refill_beats[2:0] == 3'(q));
+        s1_drain_quad[q] <= dr_valid & (dr_quad == 3'(q));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_lane_addr <= req_addr;
+    s1_lane_words <= req_words;
+    s1_refill_addr <= {refill_seq[1:0], refill_beats[8:3]};
+    s1_refill_words <= refill_tdata;
+    s1_drain_addr <= dr_addr;
+  end
+
+  // Load stage 2 in each quad's channel
+  for (genvar q = 0; q < 8; q++) begin : g_quad
+    logic [3:0]           s2_lane_bank;
+    logic [7:0]           s2_lane_addr;
+    logic [WORDS*64-1:0]  s2_lane_words;
+    logic                 s2_refill_valid;
+    logic [7:0]           s2_refill_addr;
+    logic [255:0]         s2_refill_words;
+    logic                 s2_drain_valid;
+    logic [7:0]           s2_drain_addr;
+
+    always_ff @(posedge bank_group_clk[q/2]) begin
+      if (!leaf_rst_n) begin
+        s2_lane_bank <= '0;
+        s2_refill_valid <= 1'b0;
+        s2_drain_valid <= 1'b0;
+      end else begin
+        s2_lane_bank <= s1_lane_bank[4*q +: 4];
+        s2_refill_valid <= s1_refill_quad[q];
+        s2_drain_valid <= s1_drain_quad[q];
+      end
+    end
+
+    // Copy the lane words and drain address into every quad's channel
+    // The eight copies are equal on purpose: each is placed beside its quad and
+    // must be kept as a register of its own by the synthesis.
+    always_ff @(posedge bank_group_clk[q/2]) begin
+      s2_lane_addr <= s1_lane_addr;
+      s2_lane_words <= s1_lane_words;
+      s2_drain_addr <= s1_drain_addr;
+    end
+
+    // Hold the refill word until its banks grant it
+    always_ff @(posedge bank_group_clk[q/2]) begin
+      if (s1_refill_quad[q]) begin
+        s2_refill_addr <= s1_refill_addr;
+        s2_refill_words <= s1_refill_words;
+      end
+    end
+
+    assign s2_busy[q] = (|s2_lane_bank) | s2_refill_valid | s2_drain_valid;
+
+    // Route the quad's channel to its four banks
+    for (genvar k = 0; k < 4; k++) begin : g_bank
+      localparam int B = 4 * q + k;
+      assign bk_lane_valid[B] = s2_lane_bank[k];
+      assign bk_lane_soon[B] = s1_lane_bank[B];
+      assign bk_lane_addr[8*B +: 8] = s2_lane_addr;
+      assign bk_lane_word[64*B +: 64] = s2_lane_words[64*(k%WORDS) +: 64];
+      assign bk_refill_valid[B] = s2_refill_valid;
+      assign bk_refill_addr[8*B +: 8] = s2_refill_addr;
+      assign bk_refill_word[64*B +: 64] = s2_refill_words[64*k +: 64];
+      assign bk_drain_valid[B] = s2_drain_valid;
+      assign bk_drain_addr[8*B +: 8] = s2_drain_addr;
+      assign bk_drain_take[B] = take_quad[q];
+    end
+  end
+
+  // Gate each bank group while its quads and banks are idle
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    assign group_enable[g] = cg_force
+                           | (|s1_lane_bank[8*g +: 8])
+                           | (|s1_refill_quad[2*g +: 2])
+                           | (|s1_drain_quad[2*g +: 2])
+                           | (|s2_busy[2*g +: 2])
+                           | (|bk_busy[8*g +: 8]);
+
+    clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (group_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_group_clk[g])
+    );
+  end
+
+  // Follow the block's last update to its write-back in cycle 5
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      written_pipe <= '0;
+      block_written <= 1'b0;
+    end else begin
+      written_pipe <= {written_pipe[2:0], s1_last};
+      block_written <= written_pipe[3];
+    end
+  end
+
+  // Register which quads hold a complete drain beat
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      quad_ready <= '0;
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        quad_ready[q] <= (&bk_drain_full[4*q +: 4]) & ~take_quad[q];
+      end
+    end
+  end
+
+  // Collect the next beat in order when the skid register is free
+  assign collect_quad = drain_count[2:0];
+  assign collect = quad_ready[collect_quad] & ~skid_valid;
+  assign collect_words = bk_drain_data[256*collect_quad +: 256];
+  assign collect_last = &drain_count;
+
+  for (genvar q = 0; q < 8; q++) begin : g_take
+    assign take_quad[q] = collect & (collect_quad == 3'(q));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      drain_count <= '0;
+      drain_collected <= 1'b0;
+    end else begin
+      drain_count <= drain_count + 9'(collect);
+      drain_collected <= collect;
+    end
+  end
+
+  // Hold a collected beat in the skid register while the port is stalled
+  assign out_free = ~drain_tvalid | drain_tready;
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= ~out_free;
+    end else begin
+      skid_valid <= collect & ~out_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= collect_words;
+      skid_last <= collect_last;
+    end
+  end
+
+  // Drive the drain port
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      drain_tvalid <= 1'b0;
+    end else if (out_free) begin
+      drain_tvalid <= skid_valid | collect;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      drain_tdata <= skid_valid ? skid_data : collect_words;
+      drain_tlast <= skid_valid ? skid_last : collect_last;
+    end
+  end
+
+  // Report the block's last beat taken on the port
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      drain_block_sent <= 1'b0;
+    end else begin
+      drain_block_sent <= drain_tvalid & drain_tready & drain_tlast;
+    end
+  end
+
+endmodule
