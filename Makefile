@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
-LANES ?= 8
+LANES ?= 4
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))

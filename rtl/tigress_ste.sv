@@ -1,6 +1,6 @@
 // Tigress-STE stitching engine
 module tigress_ste #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,

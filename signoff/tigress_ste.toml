@@ -2,6 +2,9 @@ include = "signoff/tigress_ste.limits.toml"
 design = "design.json"
 patience = 3
 
+# cfg_clk is core_clk divided by two outside the block, rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
 synth = "build/synth/tigress_ste.v"
 def = "build/layout/final.def"
