@@ -103,13 +103,13 @@ ROM of 12-bit values, which holds for m = 0 to 63::
 where sat16 saturates to -32768 and 32767. Every complex multiplier of the
 correlator forms its two sums exactly from three products,
 ``c (x + y) - y (c - s)`` and ``c (x + y) - x (c + s)`` for data x + jy and
-coefficient c + js, in three pipeline stages (operand sums, products in two
-slices, final sums).
+coefficient c + js, in four pipeline stages (operand sums, products with three
+slices of the coefficient, joined slices, final sums).
 
 The output is in bit-reversed order: output position p holds bin ``bitrev6(p)``.
 The pipeline has delay lines of 32, 16, 8, 4, 2 and 1 samples, and its two
-complex multipliers take three cycles each. Output position p of a line leaves
-the engine 75 cycles after input sample p entered it.
+complex multipliers take four cycles each. Output position p of a line leaves
+the engine 77 cycles after input sample p entered it.
 
 Passes
 ~~~~~~
@@ -146,8 +146,8 @@ Line l enters the engine at cycle 64 l plus a fixed start offset. The rows of bo
 patches come first, so the patch buffer frees after 128 lines. Lines 256, 257,
 322 and 323 carry no data: the inverse row pass may read spectrum B only after the
 last column output is written, and the inverse column pass needs the whole
-inverse row output and its exponent. A pair takes 388 line slots, the 75-cycle
-latency and the peak fit, 24,940 cycles from the start of its transform to its
+inverse row output and its exponent. A pair takes 388 line slots, the 77-cycle
+latency and the peak fit, 24,945 cycles from the start of its transform to its
 record in the unit testbench.
 
 After the column pass, storage row a holds bitrev6 of the vertical frequency and
@@ -182,18 +182,20 @@ Column pass in place
 
 A column-pass output sample fills one lane of a word whose other three lanes
 belong to other columns, and the memories have no write mask. The column pass
-therefore writes by read-modify-write: two cycles before output position p of
-column b leaves the engine, the word holding (a = p, b) is read, and in the cycle
-the sample leaves, the word is written back with lane ``b & 3`` replaced. The
+therefore writes by read-modify-write: the word holding (a = p, b) is read two
+cycles before output position p of column b leaves the engine, and it is written
+back with lane ``b & 3`` replaced in the cycle after the sample leaves. Every
+memory input (enable, write, address and write data) is registered, so each
+access reaches its memory one cycle after it is decoded. The
 other lanes hold either row-pass results of later columns or column-pass results
 of earlier columns, which were written 64 cycles before. No buffer of column data
 is needed.
 
-In every cycle of the column pass three accesses go to the spectrum's memories:
-the input read of storage row n, the read of storage row p + 2 and the write of
-storage row p. The input read leads the engine input by 6 cycles, so the storage
-row of the input read is p + 81 modulo 64. The three rows differ modulo 4, so the
-three accesses always fall into different memories. The row pass writes a whole
+In every cycle of the column pass three accesses reach the spectrum's memories:
+the write of storage row p, the read-modify-write read of storage row p + 3 and
+the input read of storage row n. The input read reaches its memory 7 cycles
+before the sample enters the engine, so n is p + 85 modulo 64. The three rows
+differ modulo 4, so the three accesses always fall into different memories. The row pass writes a whole
 word every fourth output, and the inverse row pass does the same into spectrum A
 while it reads storage rows one or two lines ahead.
 
@@ -272,7 +274,7 @@ direction wrap to the opposite sign.
 
 The record waits on ``cr_valid`` until ``cr_ready``. The next pair's transform
 starts once the record is taken and the pair is complete. In the unit testbench a
-tile's two pairs take 50,958 cycles from the first beat of the left pair to the
+tile's two pairs take 50,967 cycles from the first beat of the left pair to the
 record of the top pair, the top pair arriving while the left pair is transformed.
 
 Clock gating

@@ -18,27 +18,31 @@ module complex_multiplier #(
   // Forms data times conj(coef) with three products:
   //   re = c (x + y) - y (c - s),   im = c (x + y) - x (c + s)
   // for data x + jy and coef c + js, rounded half up and shifted right by SHIFT.
-  localparam int LOW = COEF_WIDTH / 2;
+  // Each product is taken in three slices of the coefficient: bits 3:0 and 7:4 unsigned,
+  // the bits above signed.
   localparam int WIDE = DATA_WIDTH + COEF_WIDTH + 2;
+  localparam int TOP = COEF_WIDTH - 8;
   localparam logic signed [WIDE-1:0] ROUND = (SHIFT > 0) ? (WIDE'(1) <<< (SHIFT - 1)) : WIDE'(0);
 
-  logic signed [DATA_WIDTH:0]   data_sum;
-  logic signed [DATA_WIDTH-1:0] data_re_1;
-  logic signed [DATA_WIDTH-1:0] data_im_1;
-  logic signed [COEF_WIDTH-1:0] coef_1;
-  logic signed [COEF_WIDTH:0]   coef_difference;
-  logic signed [COEF_WIDTH:0]   coef_sum;
-  logic signed [WIDE-LOW-1:0]   common_high;
-  logic signed [WIDE-LOW-1:0]   re_high;
-  logic signed [WIDE-LOW-1:0]   im_high;
-  logic signed [DATA_WIDTH+LOW+1:0] common_low;
-  logic signed [DATA_WIDTH+LOW+1:0] re_low;
-  logic signed [DATA_WIDTH+LOW+1:0] im_low;
-  logic signed [WIDE-1:0]       common;
-  logic signed [WIDE-1:0]       sum_re;
-  logic signed [WIDE-1:0]       sum_im;
-  logic signed [WIDE-1:0]       scaled_re;
-  logic signed [WIDE-1:0]       scaled_im;
+  logic signed [DATA_WIDTH:0]         data_sum;
+  logic signed [DATA_WIDTH-1:0]       data_re_1;
+  logic signed [DATA_WIDTH-1:0]       data_im_1;
+  logic signed [COEF_WIDTH-1:0]       coef_1;
+  logic signed [COEF_WIDTH:0]         coef_difference;
+  logic signed [COEF_WIDTH:0]         coef_sum;
+  logic signed [DATA_WIDTH+5:0]       common_slice [2];
+  logic signed [DATA_WIDTH+4:0]       re_slice [2];
+  logic signed [DATA_WIDTH+4:0]       im_slice [2];
+  logic signed [DATA_WIDTH+TOP:0]     common_top;
+  logic signed [DATA_WIDTH+TOP:0]     re_top;
+  logic signed [DATA_WIDTH+TOP:0]     im_top;
+  logic signed [WIDE-1:0]             common;
+  logic signed [WIDE-1:0]             re_part;
+  logic signed [WIDE-1:0]             im_part;
+  logic signed [WIDE-1:0]             sum_re;
+  logic signed [WIDE-1:0]             sum_im;
+  logic signed [WIDE-1:0]             scaled_re;
+  logic signed [WIDE-1:0]             scaled_im;
 
   // Form the sums
   always_ff @(posedge clk) begin
@@ -50,20 +54,28 @@ module complex_multiplier #(
     coef_sum <= (COEF_WIDTH+1)'(coef_re) + (COEF_WIDTH+1)'(coef_im);
   end
 
-  // Multiply in slices, a signed high part and an unsigned low part
+  // Multiply by the coefficient slices
   always_ff @(posedge clk) begin
-    common_high <= data_sum * $signed(coef_1[COEF_WIDTH-1:LOW]);
-    re_high <= data_im_1 * $signed(coef_difference[COEF_WIDTH:LOW]);
-    im_high <= data_re_1 * $signed(coef_sum[COEF_WIDTH:LOW]);
-    common_low <= data_sum * $signed({1'b0, coef_1[LOW-1:0]});
-    re_low <= data_im_1 * $signed({1'b0, coef_difference[LOW-1:0]});
-    im_low <= data_re_1 * $signed({1'b0, coef_sum[LOW-1:0]});
+    for (int slice = 0; slice < 2; slice++) begin
+      common_slice[slice] <= data_sum * $signed({1'b0, coef_1[4*slice +: 4]});
+      re_slice[slice] <= data_im_1 * $signed({1'b0, coef_difference[4*slice +: 4]});
+      im_slice[slice] <= data_re_1 * $signed({1'b0, coef_sum[4*slice +: 4]});
+    end
+    common_top <= data_sum * $signed(coef_1[COEF_WIDTH-1:8]);
+    re_top <= data_im_1 * $signed(coef_difference[COEF_WIDTH:8]);
+    im_top <= data_re_1 * $signed(coef_sum[COEF_WIDTH:8]);
   end
 
-  // Join the slices, subtract and round
-  assign common = (WIDE'(common_high) <<< LOW) + WIDE'(common_low);
-  assign sum_re = common - (WIDE'(re_high) <<< LOW) - WIDE'(re_low) + ROUND;
-  assign sum_im = common - (WIDE'(im_high) <<< LOW) - WIDE'(im_low) + ROUND;
+  // Join the slices
+  always_ff @(posedge clk) begin
+    common <= (WIDE'(common_top) <<< 8) + (WIDE'(common_slice[1]) <<< 4) + WIDE'(common_slice[0]);
+    re_part <= (WIDE'(re_top) <<< 8) + (WIDE'(re_slice[1]) <<< 4) + WIDE'(re_slice[0]);
+    im_part <= (WIDE'(im_top) <<< 8) + (WIDE'(im_slice[1]) <<< 4) + WIDE'(im_slice[0]);
+  end
+
+  // Subtract and round
+  assign sum_re = common - re_part + ROUND;
+  assign sum_im = common - im_part + ROUND;
 
   assign scaled_re = sum_re >>> SHIFT;
   assign scaled_im = sum_im >>> SHIFT;

@@ -13,7 +13,7 @@ module corr_convert (
   logic signed [16:0] deviation;
   logic [4:0]         exponent;
   logic [5:0]         column_1;
-  logic [5:0]         column_2;
+  logic [3:0]         weight;
   logic signed [30:0] rescaled;
   logic signed [15:0] scaled;
   logic signed [19:0] tapered;
@@ -46,11 +46,11 @@ module corr_convert (
 
   always_ff @(posedge clk) begin
     scaled <= rescaled[15:0];
-    column_2 <= column_1;
+    weight <= taper(column_1);
   end
 
   // Apply the column taper
-  assign tapered = scaled * $signed({1'b0, taper(column_2)}) + 20'sd4;
+  assign tapered = scaled * $signed({1'b0, weight}) + 20'sd4;
 
   always_ff @(posedge clk) begin
     sample <= tapered[18:3];

@@ -21,14 +21,22 @@ module corr_normalize (
   logic [11:0]        larger;
   logic [11:0]        smaller;
   logic [12:0]        blended;
-  logic [11:0]        estimate;
+  logic [6:0]         blended_index;
+  logic [6:0]         larger_index;
+  logic               use_blended;
   logic [6:0]         table_index;
   logic [12:0]        reciprocal;
   logic [12:0]        reciprocal_rom;
-  logic signed [18:0] low_re;
-  logic signed [18:0] low_im;
-  logic signed [17:0] high_re;
-  logic signed [17:0] high_im;
+  logic signed [15:0] low_re;
+  logic signed [15:0] low_im;
+  logic signed [15:0] middle_re;
+  logic signed [15:0] middle_im;
+  logic signed [16:0] high_re;
+  logic signed [16:0] high_im;
+  logic signed [20:0] lower_re;
+  logic signed [20:0] lower_im;
+  logic signed [16:0] upper_re;
+  logic signed [16:0] upper_im;
   logic signed [25:0] scaled_re;
   logic signed [25:0] scaled_im;
 
@@ -82,13 +90,16 @@ module corr_normalize (
 
   // Estimate the magnitude as max(hi, hi - hi/8 + lo/2)
   assign blended = 13'(larger) - 13'(larger >> 3) + 13'(smaller >> 1);
-  assign estimate = ((smaller >> 1) >= (larger >> 3)) ? blended[11:0] : larger;
 
   always_ff @(posedge clk) begin
-    table_index <= estimate[11:5];
+    blended_index <= blended[11:5];
+    larger_index <= larger[11:5];
+    use_blended <= (smaller >> 1) >= (larger >> 3);
     narrow_re[3] <= narrow_re[2];
     narrow_im[3] <= narrow_im[2];
   end
+
+  assign table_index = use_blended ? blended_index : larger_index;
 
   // Look up the reciprocal, T[i] = round(7864320 / (32 i + 16))
   always_comb begin
@@ -160,17 +171,27 @@ module corr_normalize (
     narrow_im[4] <= narrow_im[3];
   end
 
-  // Multiply by the reciprocal in two slices
+  // Multiply by the reciprocal in three slices
   always_ff @(posedge clk) begin
-    low_re <= narrow_re[4] * $signed({1'b0, reciprocal[6:0]});
-    low_im <= narrow_im[4] * $signed({1'b0, reciprocal[6:0]});
-    high_re <= narrow_re[4] * $signed({1'b0, reciprocal[12:7]});
-    high_im <= narrow_im[4] * $signed({1'b0, reciprocal[12:7]});
+    low_re <= narrow_re[4] * $signed({1'b0, reciprocal[3:0]});
+    low_im <= narrow_im[4] * $signed({1'b0, reciprocal[3:0]});
+    middle_re <= narrow_re[4] * $signed({1'b0, reciprocal[7:4]});
+    middle_im <= narrow_im[4] * $signed({1'b0, reciprocal[7:4]});
+    high_re <= narrow_re[4] * $signed({1'b0, reciprocal[12:8]});
+    high_im <= narrow_im[4] * $signed({1'b0, reciprocal[12:8]});
   end
 
-  // Join the slices and round
-  assign scaled_re = (26'(high_re) <<< 7) + 26'(low_re) + 26'sd256;
-  assign scaled_im = (26'(high_im) <<< 7) + 26'(low_im) + 26'sd256;
+  // Join the lower slices with the rounding term
+  always_ff @(posedge clk) begin
+    lower_re <= (21'(middle_re) <<< 4) + 21'(low_re) + 21'sd256;
+    lower_im <= (21'(middle_im) <<< 4) + 21'(low_im) + 21'sd256;
+    upper_re <= high_re;
+    upper_im <= high_im;
+  end
+
+  // Add the upper slice
+  assign scaled_re = (26'(upper_re) <<< 8) + 26'(lower_re);
+  assign scaled_im = (26'(upper_im) <<< 8) + 26'(lower_im);
 
   always_ff @(posedge clk) begin
     unit_re <= scaled_re[24:9];

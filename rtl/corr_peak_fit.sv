@@ -26,6 +26,7 @@ module corr_peak_fit (
     IDLE,
     READ,
     WAIT,
+    PREPARE,
     SETUP,
     DIVIDE,
     STORE,
@@ -45,9 +46,9 @@ module corr_peak_fit (
   logic [5:0]         near_column;
   logic [5:0]         near_row;
   logic [8:0]         near_word;
-  logic [1:0]         fetch_valid;
-  logic [1:0]         fetch_step [2];
-  logic               fetch_half [2];
+  logic [2:0]         fetch_valid;
+  logic [1:0]         fetch_step [3];
+  logic               fetch_half [3];
   logic signed [15:0] neighbor [4];
   logic [16:0]        rise_low;
   logic [16:0]        rise_high;
@@ -104,28 +105,33 @@ module corr_peak_fit (
   assign read_address = near_word[7:0];
   assign read_lane = near_row[2:0];
 
-  // Catch the read data two cycles after each request
+  // Catch the read data three cycles after each request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_valid <= 2'b00;
+      fetch_valid <= 3'b000;
     end else begin
-      fetch_valid <= {fetch_valid[0], read_valid};
+      fetch_valid <= {fetch_valid[1:0], read_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     fetch_step[0] <= step[1:0];
-    fetch_step[1] <= fetch_step[0];
     fetch_half[0] <= near_row[0];
-    fetch_half[1] <= fetch_half[0];
-    if (fetch_valid[1]) begin
-      neighbor[fetch_step[1]] <= fetch_half[1] ? read_data[31:16] : read_data[15:0];
+    for (int stage = 1; stage < 3; stage++) begin
+      fetch_step[stage] <= fetch_step[stage-1];
+      fetch_half[stage] <= fetch_half[stage-1];
+    end
+    if (fetch_valid[2]) begin
+      neighbor[fetch_step[2]] <= fetch_half[2] ? read_data[31:16] : read_data[15:0];
     end
   end
 
   // Form the parabola terms of one axis
-  assign rise_low = 17'(peak) - 17'(axis ? neighbor[2] : neighbor[0]);
-  assign rise_high = 17'(peak) - 17'(axis ? neighbor[3] : neighbor[1]);
+  always_ff @(posedge clk) begin
+    rise_low <= 17'(peak) - 17'(axis ? neighbor[2] : neighbor[0]);
+    rise_high <= 17'(peak) - 17'(axis ? neighbor[3] : neighbor[1]);
+  end
+
   assign rise_sum = 18'(rise_low) + 18'(rise_high);
   assign rise_gap = (rise_low >= rise_high) ? rise_low - rise_high : rise_high - rise_low;
 
@@ -169,10 +175,13 @@ module corr_peak_fit (
           end
         end
         WAIT: begin
-          if (fetch_valid == 2'b00) begin
-            state <= SETUP;
+          if (fetch_valid == 3'b000) begin
+            state <= PREPARE;
             axis <= 1'b0;
           end
+        end
+        PREPARE: begin
+          state <= SETUP;
         end
         SETUP: begin
           state <= DIVIDE;
@@ -190,7 +199,7 @@ module corr_peak_fit (
             state <= RECORD;
             cr_valid <= 1'b1;
           end else begin
-            state <= SETUP;
+            state <= PREPARE;
           end
         end
         RECORD: begin

@@ -16,10 +16,10 @@ module fft_engine (
   logic               x_forward;
   logic               s1_forward;
   logic               s2_forward;
-  logic               m1_forward [3];
+  logic               m1_forward [4];
   logic               s3_forward;
   logic               s4_forward;
-  logic               m2_forward [3];
+  logic               m2_forward [4];
   logic               s5_forward;
   logic signed [15:0] s1_re;
   logic signed [15:0] s1_im;
@@ -29,7 +29,7 @@ module fft_engine (
   logic [5:0]         s2_index;
   logic signed [15:0] m1_re;
   logic signed [15:0] m1_im;
-  logic [5:0]         m1_index [3];
+  logic [5:0]         m1_index [4];
   logic signed [15:0] s3_re;
   logic signed [15:0] s3_im;
   logic [5:0]         s3_index;
@@ -38,7 +38,7 @@ module fft_engine (
   logic [5:0]         s4_index;
   logic signed [15:0] m2_re;
   logic signed [15:0] m2_im;
-  logic [5:0]         m2_index [3];
+  logic [5:0]         m2_index [4];
   logic signed [15:0] s5_re;
   logic signed [15:0] s5_im;
   logic [5:0]         s5_index;
@@ -117,10 +117,10 @@ module fft_engine (
   always_ff @(posedge clk) begin
     m1_index[0] <= s2_index;
     m1_forward[0] <= s2_forward;
-    m1_forward[1] <= m1_forward[0];
-    m1_forward[2] <= m1_forward[1];
-    m1_index[1] <= m1_index[0];
-    m1_index[2] <= m1_index[1];
+    for (int stage = 1; stage < 4; stage++) begin
+      m1_index[stage] <= m1_index[stage-1];
+      m1_forward[stage] <= m1_forward[stage-1];
+    end
   end
 
   // Second group, span 8 and 4
@@ -128,8 +128,8 @@ module fft_engine (
     .clk         (clk),
     .in_re       (m1_re),
     .in_im       (m1_im),
-    .in_index    (m1_index[2]),
-    .in_forward  (m1_forward[2]),
+    .in_index    (m1_index[3]),
+    .in_forward  (m1_forward[3]),
     .out_re      (s3_re),
     .out_im      (s3_im),
     .out_index   (s3_index),
@@ -176,10 +176,10 @@ module fft_engine (
   always_ff @(posedge clk) begin
     m2_index[0] <= s4_index;
     m2_forward[0] <= s4_forward;
-    m2_forward[1] <= m2_forward[0];
-    m2_forward[2] <= m2_forward[1];
-    m2_index[1] <= m2_index[0];
-    m2_index[2] <= m2_index[1];
+    for (int stage = 1; stage < 4; stage++) begin
+      m2_index[stage] <= m2_index[stage-1];
+      m2_forward[stage] <= m2_forward[stage-1];
+    end
   end
 
   // Third group, span 2 and 1
@@ -187,8 +187,8 @@ module fft_engine (
     .clk         (clk),
     .in_re       (m2_re),
     .in_im       (m2_im),
-    .in_index    (m2_index[2]),
-    .in_forward  (m2_forward[2]),
+    .in_index    (m2_index[3]),
+    .in_forward  (m2_forward[3]),
     .out_re      (s5_re),
     .out_im      (s5_im),
     .out_index   (s5_index),

@@ -19,12 +19,12 @@ module phase_correlator (
   // Sample n of line l enters the FFT input register in schedule cycle 64 l + n, and
   // each counter runs at a fixed distance from that cycle.
   localparam logic signed [15:0] TICK_START = -16'sd7;
-  localparam logic signed [15:0] LEAD_PATCH = 16'sd6;
+  localparam logic signed [15:0] LEAD_PATCH = 16'sd7;
   localparam logic signed [15:0] LEAD_CONVERT = 16'sd4;
-  localparam logic signed [15:0] LEAD_SPECTRUM = 16'sd6;
-  localparam logic signed [15:0] LEAD_CROSS = 16'sd15;
-  localparam logic signed [15:0] LAG_MODIFY = 16'sd73;
-  localparam logic signed [15:0] LAG_OUTPUT = 16'sd75;
+  localparam logic signed [15:0] LEAD_SPECTRUM = 16'sd8;
+  localparam logic signed [15:0] LEAD_CROSS = 16'sd18;
+  localparam logic signed [15:0] LAG_MODIFY = 16'sd74;
+  localparam logic signed [15:0] LAG_OUTPUT = 16'sd77;
 
   // Line slots of the passes
   localparam logic [8:0] ROW_END = 9'd128;
@@ -83,9 +83,14 @@ module phase_correlator (
   logic               patch_read;
   logic [1:0]         patch_read_memory;
   logic [7:0]         patch_read_address;
+  logic               patch_request;
   logic               patch_capture;
-  logic [1:0]         patch_capture_memory;
-  logic [2:0]         patch_capture_lane;
+  logic [1:0]         patch_capture_memory [2];
+  logic [2:0]         patch_capture_lane [2];
+  logic               patch_enable [4];
+  logic               patch_write [4];
+  logic [7:0]         patch_address [4];
+  logic [127:0]       patch_write_data;
   logic [127:0]       patch_read_data [4];
   logic [15:0]        patch_pixel;
   logic [2:0]         convert_valid;
@@ -104,21 +109,26 @@ module phase_correlator (
   logic               write_valid;
   logic [2:0]         write_memory;
   logic [7:0]         write_address;
-  logic [127:0]       write_data;
+  logic [127:0]       write_word;
+  logic               spectrum_enable [8];
+  logic               spectrum_write [8];
+  logic [7:0]         spectrum_address [8];
   logic [127:0]       spectrum_read_data [8];
   logic [1:0]         read0_lane;
+  logic               read0_request;
+  logic               read1_request;
   logic               capture0;
-  logic [2:0]         capture0_memory;
-  logic [1:0]         capture0_lane;
+  logic [2:0]         capture0_memory [2];
+  logic [1:0]         capture0_lane [2];
   logic               capture1;
-  logic [2:0]         capture1_memory;
+  logic [2:0]         capture1_memory [2];
   logic [31:0]        lane0;
   logic [127:0]       word1;
 
-  logic [4:0]         spectrum_valid;
+  logic [6:0]         spectrum_valid;
   shift_select_t      spectrum_shift [2];
   logic [5:0]         spectrum_row [4];
-  logic [4:0]         spectrum_forward;
+  logic [6:0]         spectrum_forward;
   logic signed [15:0] previous_re;
   logic signed [15:0] previous_im;
   logic signed [15:0] difference_re;
@@ -128,13 +138,15 @@ module phase_correlator (
   logic [3:0]         row_weight;
   logic signed [19:0] weighted_re;
   logic signed [19:0] weighted_im;
+  logic signed [19:0] rounded_re;
+  logic signed [19:0] rounded_im;
   logic signed [4:0]  active_shift;
   logic signed [15:0] shifted_re;
   logic signed [15:0] shifted_im;
   logic               engine_forward;
 
-  logic [13:0]        cross_valid;
-  logic [1:0]         cross_lane [2];
+  logic [16:0]        cross_valid;
+  logic [1:0]         cross_lane [3];
   logic signed [15:0] neighbor_re;
   logic signed [15:0] neighbor_im;
   logic signed [11:0] tile_mantissa_re;
@@ -160,7 +172,6 @@ module phase_correlator (
   logic               column_output;
   logic               inverse_row_output;
   logic               inverse_column_output;
-  logic [127:16]      collect;
   logic [127:0]       merged;
   logic [14:0]        sample_fold;
   logic [14:0]        fold_a;
@@ -293,12 +304,27 @@ module phase_correlator (
     assign intake_hit = intake_write & (intake_memory == 2'(memory));
     assign read_hit = patch_read & (patch_read_memory == 2'(memory));
 
+    // Register the memory inputs
+    always_ff @(posedge gated_clk) begin
+      if (!leaf_rst_n) begin
+        patch_enable[memory] <= 1'b0;
+        patch_write[memory] <= 1'b0;
+      end else begin
+        patch_enable[memory] <= intake_hit | read_hit;
+        patch_write[memory] <= intake_hit;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      patch_address[memory] <= intake_hit ? intake_address : patch_read_address;
+    end
+
     sram_256x128 u_patch (
       .clk        (gated_clk),
-      .enable     (intake_hit | read_hit),
-      .write      (intake_hit),
-      .address    (intake_hit ? intake_address : patch_read_address),
-      .write_data (intake_data),
+      .enable     (patch_enable[memory]),
+      .write      (patch_write[memory]),
+      .address    (patch_address[memory]),
+      .write_data (patch_write_data),
       .read_data  (patch_read_data[memory])
     );
 
@@ -307,18 +333,27 @@ module phase_correlator (
   end
 
   always_ff @(posedge gated_clk) begin
+    patch_write_data <= intake_data;
+  end
+
+  // Capture the pixel two cycles after the read is decoded
+  always_ff @(posedge gated_clk) begin
     if (!leaf_rst_n) begin
+      patch_request <= 1'b0;
       patch_capture <= 1'b0;
     end else begin
-      patch_capture <= patch_read;
+      patch_request <= patch_read;
+      patch_capture <= patch_request;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    patch_capture_memory <= patch_read_memory;
-    patch_capture_lane <= feed_patch[2:0];
+    patch_capture_memory[0] <= patch_read_memory;
+    patch_capture_memory[1] <= patch_capture_memory[0];
+    patch_capture_lane[0] <= feed_patch[2:0];
+    patch_capture_lane[1] <= patch_capture_lane[0];
     if (patch_capture) begin
-      patch_pixel <= patch_read_data[patch_capture_memory][16*patch_capture_lane +: 16];
+      patch_pixel <= patch_read_data[patch_capture_memory[1]][16*patch_capture_lane[1] +: 16];
     end
   end
 
@@ -415,7 +450,6 @@ module phase_correlator (
     write_valid = 1'b0;
     write_memory = 3'd0;
     write_address = 8'd0;
-    write_data = {engine_out_im, engine_out_re, collect[127:32]};
     if (row_output) begin
       write_valid = engine_out_index[1:0] == 2'd3;
       write_memory = {output_line[6], output_line[1:0]};
@@ -424,7 +458,6 @@ module phase_correlator (
       write_valid = 1'b1;
       write_memory = {output_line[6], engine_out_index[1:0]};
       write_address = {engine_out_index[5:2], output_line[5:2]};
-      write_data = merged;
     end else if (inverse_row_output) begin
       write_valid = engine_out_index[1:0] == 2'd3;
       write_memory = {1'b0, output_row[1:0]};
@@ -433,16 +466,17 @@ module phase_correlator (
       write_valid = engine_out_index[2:0] == 3'd7;
       write_memory = {2'b10, output_column[5]};
       write_address = {output_column[4:0], engine_out_index[5:3]};
-      write_data = {engine_out_re, collect[127:16]};
     end
   end
 
-  // Collect output samples into words
+  // Collect output samples into the write word, which is complete when its write is issued
   always_ff @(posedge gated_clk) begin
-    if (inverse_column_output) begin
-      collect <= {engine_out_re, collect[127:32]};
+    if (column_output) begin
+      write_word <= merged;
+    end else if (inverse_column_output) begin
+      write_word <= {engine_out_re, write_word[127:16]};
     end else begin
-      collect <= {engine_out_im, engine_out_re, collect[127:48]};
+      write_word <= {engine_out_im, engine_out_re, write_word[127:32]};
     end
   end
 
@@ -456,12 +490,27 @@ module phase_correlator (
     assign read0_hit = read0_valid & (read0_memory == 3'(memory));
     assign read1_hit = read1_valid & (read1_memory == 3'(memory));
 
+    // Register the memory inputs
+    always_ff @(posedge gated_clk) begin
+      if (!leaf_rst_n) begin
+        spectrum_enable[memory] <= 1'b0;
+        spectrum_write[memory] <= 1'b0;
+      end else begin
+        spectrum_enable[memory] <= write_hit | read0_hit | read1_hit;
+        spectrum_write[memory] <= write_hit;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      spectrum_address[memory] <= write_hit ? write_address : (read0_hit ? read0_address : read1_address);
+    end
+
     sram_256x128 u_spectrum (
       .clk        (gated_clk),
-      .enable     (write_hit | read0_hit | read1_hit),
-      .write      (write_hit),
-      .address    (write_hit ? write_address : (read0_hit ? read0_address : read1_address)),
-      .write_data (write_data),
+      .enable     (spectrum_enable[memory]),
+      .write      (spectrum_write[memory]),
+      .address    (spectrum_address[memory]),
+      .write_data (write_word),
       .read_data  (spectrum_read_data[memory])
     );
 
@@ -469,35 +518,42 @@ module phase_correlator (
     assert property (@(posedge gated_clk) disable iff (!leaf_rst_n) $onehot0({write_hit, read0_hit, read1_hit}));
   end
 
-  // Capture read data in the cycle after each read
+  // Capture read data two cycles after each read is decoded
   always_ff @(posedge gated_clk) begin
     if (!leaf_rst_n) begin
+      read0_request <= 1'b0;
+      read1_request <= 1'b0;
       capture0 <= 1'b0;
       capture1 <= 1'b0;
     end else begin
-      capture0 <= read0_valid;
-      capture1 <= read1_valid;
+      read0_request <= read0_valid;
+      read1_request <= read1_valid;
+      capture0 <= read0_request;
+      capture1 <= read1_request;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    capture0_memory <= read0_memory;
-    capture0_lane <= read0_lane;
-    capture1_memory <= read1_memory;
+    capture0_memory[0] <= read0_memory;
+    capture0_memory[1] <= capture0_memory[0];
+    capture0_lane[0] <= read0_lane;
+    capture0_lane[1] <= capture0_lane[0];
+    capture1_memory[0] <= read1_memory;
+    capture1_memory[1] <= capture1_memory[0];
     if (capture0) begin
-      lane0 <= spectrum_read_data[capture0_memory][32*capture0_lane +: 32];
+      lane0 <= spectrum_read_data[capture0_memory[1]][32*capture0_lane[1] +: 32];
     end
     if (capture1) begin
-      word1 <= spectrum_read_data[capture1_memory];
+      word1 <= spectrum_read_data[capture1_memory[1]];
     end
   end
 
   // Pre-shift column-pass and inverse-column samples by the block exponent
   always_ff @(posedge gated_clk) begin
     if (!leaf_rst_n) begin
-      spectrum_valid <= 5'd0;
+      spectrum_valid <= 7'd0;
     end else begin
-      spectrum_valid <= {spectrum_valid[3:0], column_feed | inverse_column_feed};
+      spectrum_valid <= {spectrum_valid[5:0], column_feed | inverse_column_feed};
     end
   end
 
@@ -509,16 +565,16 @@ module phase_correlator (
     for (int stage = 1; stage < 4; stage++) begin
       spectrum_row[stage] <= spectrum_row[stage-1];
     end
-    for (int stage = 1; stage < 5; stage++) begin
+    for (int stage = 1; stage < 7; stage++) begin
       spectrum_forward[stage] <= spectrum_forward[stage-1];
     end
   end
 
-  always_comb begin
+  always_ff @(posedge gated_clk) begin
     case (spectrum_shift[1])
-      SPECTRUM_A: active_shift = shift_a;
-      SPECTRUM_B: active_shift = shift_b;
-      default: active_shift = shift_inverse;
+      SPECTRUM_A: active_shift <= shift_a;
+      SPECTRUM_B: active_shift <= shift_b;
+      default: active_shift <= shift_inverse;
     endcase
   end
 
@@ -536,10 +592,10 @@ module phase_correlator (
   always_ff @(posedge gated_clk) begin
     previous_re <= shifted_re;
     previous_im <= shifted_im;
-    if (spectrum_forward[2] && spectrum_row[2] == 6'd0) begin
+    if (spectrum_forward[3] && spectrum_row[3] == 6'd0) begin
       difference_re <= 16'sd0;
       difference_im <= 16'sd0;
-    end else if (spectrum_forward[2]) begin
+    end else if (spectrum_forward[3]) begin
       difference_re <= shifted_re - previous_re;
       difference_im <= shifted_im - previous_im;
     end else begin
@@ -549,39 +605,45 @@ module phase_correlator (
   end
 
   // Apply the row taper, weight 8 in the inverse pass
-  always_comb begin
+  always_ff @(posedge gated_clk) begin
     if (!spectrum_forward[3] || (spectrum_row[3] >= 6'd7 && spectrum_row[3] <= 6'd56)) begin
-      row_weight = 4'd8;
+      row_weight <= 4'd8;
     end else if (spectrum_row[3] < 6'd7) begin
-      row_weight = 4'(spectrum_row[3]) + 4'd1;
+      row_weight <= 4'(spectrum_row[3]) + 4'd1;
     end else begin
-      row_weight = 4'(7'd64 - 7'(spectrum_row[3]));
+      row_weight <= 4'(7'd64 - 7'(spectrum_row[3]));
     end
   end
 
-  assign weighted_re = difference_re * $signed({1'b0, row_weight}) + 20'sd4;
-  assign weighted_im = difference_im * $signed({1'b0, row_weight}) + 20'sd4;
+  always_ff @(posedge gated_clk) begin
+    weighted_re <= difference_re * $signed({1'b0, row_weight});
+    weighted_im <= difference_im * $signed({1'b0, row_weight});
+  end
+
+  assign rounded_re = weighted_re + 20'sd4;
+  assign rounded_im = weighted_im + 20'sd4;
 
   always_ff @(posedge gated_clk) begin
-    tapered_re <= weighted_re[18:3];
-    tapered_im <= weighted_im[18:3];
+    tapered_re <= rounded_re[18:3];
+    tapered_im <= rounded_im[18:3];
   end
 
   // Select the cross-power lanes
   always_ff @(posedge gated_clk) begin
     if (!leaf_rst_n) begin
-      cross_valid <= 14'd0;
+      cross_valid <= 17'd0;
     end else begin
-      cross_valid <= {cross_valid[12:0], cross_feed};
+      cross_valid <= {cross_valid[15:0], cross_feed};
     end
   end
 
   always_ff @(posedge gated_clk) begin
     cross_lane[0] <= cross_reversed[1:0];
     cross_lane[1] <= cross_lane[0];
+    cross_lane[2] <= cross_lane[1];
   end
 
-  assign {neighbor_im, neighbor_re} = word1[32*cross_lane[1] +: 32];
+  assign {neighbor_im, neighbor_re} = word1[32*cross_lane[2] +: 32];
 
   // Cut both samples to twelve-bit mantissas
   corr_prescale u_prescale_tile (
@@ -630,17 +692,17 @@ module phase_correlator (
     engine_in_im = 16'sd0;
     if (convert_valid[2]) begin
       engine_in_re = convert_sample;
-    end else if (spectrum_valid[4]) begin
+    end else if (spectrum_valid[6]) begin
       engine_in_re = tapered_re;
       engine_in_im = tapered_im;
-    end else if (cross_valid[13]) begin
+    end else if (cross_valid[16]) begin
       engine_in_re = unit_re;
       engine_in_im = unit_im;
     end
   end
 
   // Run the forward scaling for the row and column passes
-  assign engine_forward = convert_valid[2] | (spectrum_valid[4] & spectrum_forward[4]);
+  assign engine_forward = convert_valid[2] | (spectrum_valid[6] & spectrum_forward[6]);
 
   fft_engine u_engine (
     .clk        (gated_clk),
