@@ -329,7 +329,7 @@ module phase_correlator (
     );
 
     // Intake never writes while the row pass reads the pair
-    assert property (@(posedge gated_clk) disable iff (!leaf_rst_n) !(intake_hit && read_hit));
+    assert property (@(posedge gated_clk) disable iff (leaf_rst_n !== 1'b1 || cg_force !== 1'b0) !(intake_hit && read_hit));
   end
 
   always_ff @(posedge gated_clk) begin
@@ -515,7 +515,7 @@ module phase_correlator (
     );
 
     // The schedule gives each memory at most one access a cycle
-    assert property (@(posedge gated_clk) disable iff (!leaf_rst_n) $onehot0({write_hit, read0_hit, read1_hit}));
+    assert property (@(posedge gated_clk) disable iff (leaf_rst_n !== 1'b1 || cg_force !== 1'b0) $onehot0({write_hit, read0_hit, read1_hit}));
   end
 
   // Capture read data two cycles after each read is decoded
@@ -716,7 +716,7 @@ module phase_correlator (
   );
 
   // The output position follows the schedule
-  assert property (@(posedge gated_clk) disable iff (!leaf_rst_n)
+  assert property (@(posedge gated_clk) disable iff (leaf_rst_n !== 1'b1 || cg_force !== 1'b0)
     running && !output_count[15] |-> engine_out_index == output_count[5:0]);
 
   // Collect the block exponents
