@@ -39,8 +39,8 @@ module bank_unit (
 
   // Accumulate stage
   logic        acc_valid;
-  logic        acc_read;
-  logic        acc_forward;
+  logic [3:0]  acc_read;
+  logic [3:0]  acc_forward;
   logic [7:0]  acc_addr;
   logic [63:0] acc_word;
   logic [63:0] acc_base;
@@ -55,7 +55,7 @@ module bank_unit (
   logic        wb_valid;
   logic [7:0]  wb_addr;
   logic [63:0] wb_sum;
-  logic [3:0]  wb_carry;
+  logic [7:0]  wb_carry;
   logic [63:0] wb_word;
 
   // Drain read tracking
@@ -123,18 +123,24 @@ module bank_unit (
     end
   end
 
-  // The write-back lands after this read, so an equal address takes its result
-  // A refill adds its word to zero in place of a separate bypass, which keeps
-  // a multiplexer off the path from the read data.
+  // Decide the base of the next accumulate
+  // The write-back lands after this read, so an equal address takes its result.
+  // A refill adds its word to zero in place of a separate bypass, which keeps a
+  // multiplexer off the path from the read data. Each select has four copies,
+  // one for every 16 bits of the word, to keep its load small.
   always_ff @(posedge clk) begin
-    acc_forward <= arb_valid & acc_valid & (acc_addr == arb_addr);
-    acc_read <= arb_valid & ~(acc_valid & (acc_addr == arb_addr));
+    acc_forward <= {4{arb_valid & acc_valid & (acc_addr == arb_addr)}};
+    acc_read <= {4{arb_valid & ~(acc_valid & (acc_addr == arb_addr))}};
     acc_addr <= arb_valid ? arb_addr : refill_addr;
     acc_word <= arb_valid ? arb_word : refill_word;
   end
 
   // Add both pixels, keeping the carries
-  assign acc_base = ({64{acc_forward}} & wb_word) | ({64{acc_read}} & mem_read_data);
+  for (genvar i = 0; i < 4; i++) begin : g_base
+    assign acc_base[16*i +: 16] = ({16{acc_forward[i]}} & wb_word[16*i +: 16])
+                                | ({16{acc_read[i]}} & mem_read_data[16*i +: 16]);
+  end
+
   assign sum_even = {1'b0, acc_base[23:0]} + {1'b0, acc_word[23:0]};
   assign weight_even = {1'b0, acc_base[31:24]} + {1'b0, acc_word[31:24]};
   assign sum_odd = {1'b0, acc_base[55:32]} + {1'b0, acc_word[55:32]};
@@ -155,18 +161,27 @@ module bank_unit (
   always_ff @(posedge clk) begin
     wb_addr <= acc_addr;
     wb_sum <= acc_sum;
-    wb_carry <= acc_carry;
+    wb_carry <= {acc_carry[3], {3{acc_carry[2]}}, acc_carry[1], {3{acc_carry[0]}}};
   end
 
   // Saturate in the write-back stage, off the path from the read data
-  assign wb_word = {wb_sum[63:56] | {8{wb_carry[3]}},
-                    wb_sum[55:32] | {24{wb_carry[2]}},
-                    wb_sum[31:24] | {8{wb_carry[1]}},
-                    wb_sum[23:0] | {24{wb_carry[0]}}};
+  // Every byte has its own copy of its field's carry, because the saturated
+  // word also feeds the forwarding path.
+  for (genvar i = 0; i < 8; i++) begin : g_saturate
+    assign wb_word[8*i +: 8] = wb_sum[8*i +: 8] | {8{wb_carry[i]}};
+  end
 
   // Signal saturation in the write-back cycle
-  assign sum_sat_evt = wb_valid & (wb_carry[0] | wb_carry[2]);
-  assign weight_sat_evt = wb_valid & (wb_carry[1] | wb_carry[3]);
+  // Register the saturation events for the long run to the sequencer
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n) begin
+      sum_sat_evt <= 1'b0;
+      weight_sat_evt <= 1'b0;
+    end else begin
+      sum_sat_evt <= wb_valid & (wb_carry[0] | wb_carry[4]);
+      weight_sat_evt <= wb_valid & (wb_carry[3] | wb_carry[7]);
+    end
+  end
 
   // Capture drain data in the cycle after the read and hold it until taken
   always_ff @(posedge clk) begin
@@ -188,11 +203,12 @@ module bank_unit (
   end
 
   // Keep the group clock running while any operation is here
-  assign busy = arb_valid | refill_wait | drain_wait | acc_valid | wb_valid | drain_pending;
+  // The event flops need one more edge to fall, or the gated clock would hold them high
+  assign busy = arb_valid | refill_wait | drain_wait | acc_valid | wb_valid | drain_pending | sum_sat_evt | weight_sat_evt;
 
   // Check the schedule
   always_ff @(posedge clk) begin
-    if (leaf_rst_n) begin
+    if (leaf_rst_n === 1'b1) begin
       port_collision: assert (!(wb_valid && arb_valid));
       refill_overrun: assert (!(refill_valid && refill_wait && !refill_go));
       drain_overrun: assert (!(drain_valid && drain_wait && !drain_go));
@@ -201,9 +217,9 @@ module bank_unit (
   end
 
   // Check that a lane update seen in crossbar stage 1 writes back in cycle 5
-  lane_arrives: assert property (@(posedge clk) disable iff (!leaf_rst_n)
+  lane_arrives: assert property (@(posedge clk) disable iff (leaf_rst_n !== 1'b1)
     lane_soon |=> lane_valid);
-  lane_writeback: assert property (@(posedge clk) disable iff (!leaf_rst_n)
+  lane_writeback: assert property (@(posedge clk) disable iff (leaf_rst_n !== 1'b1)
     $past(lane_valid, 3) |-> (wb_valid && wb_addr == $past(arb_addr, 2)));
 
 endmodule

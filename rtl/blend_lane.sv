@@ -24,7 +24,8 @@ module blend_lane #(
   output logic               lr_valid,
   output logic [23:0]        lr_p,
   output logic [7:0]         lr_w,
-  output logic [14:0]        lr_tag
+  output logic [14:0]        lr_tag,
+  output logic [14:0]        lr_next_tag
 );
 
   localparam int STAGES = 8;
@@ -32,6 +33,10 @@ module blend_lane #(
   logic               rst_leaf_n;
   logic               gclk;
   logic [STAGES-1:1]  valid;
+  logic [5:0]         fx_top;
+  logic [5:0]         fx_bottom;
+  logic [5:0]         fy;
+  logic [15:0]        gain;
 
   // Source position of this lane's pixel
   logic signed [12:0] sc;
@@ -126,6 +131,7 @@ module blend_lane #(
   end
 
   // Carry the tag in lane 0 only
+  // The tag behind the head goes to the crossbar for its early compare.
   generate
     if (INDEX == 0) begin : g_tag
       logic [14:0] tag [1:STAGES-1];
@@ -137,6 +143,8 @@ module blend_lane #(
         end
         lr_tag <= tag[STAGES-1];
       end
+
+      assign lr_next_tag = tag[STAGES-1];
     end else begin : g_no_tag
       /* verilator lint_off UNUSEDSIGNAL */
       logic [14:0] unused_tag;
@@ -144,8 +152,20 @@ module blend_lane #(
 
       assign unused_tag = lb_tag;
       assign lr_tag = 15'd0;
+      assign lr_next_tag = 15'd0;
     end
   endgenerate
+
+  // Copy the tile parameters beside the multipliers
+  // They hold for the whole tile and settle long before its first beat, so a
+  // local register takes the shared nets off the lane's paths. Each horizontal
+  // product has a fraction register of its own to halve the load.
+  always_ff @(posedge clk) begin
+    fx_top <= tp_fx;
+    fx_bottom <= tp_fx;
+    fy <= tp_fy;
+    gain <= tp_gain;
+  end
 
   // Check the neighbors against the tile
   assign sc = lb_sc + 13'(INDEX);
@@ -190,18 +210,18 @@ module blend_lane #(
     u2 <= u1;
     ba2 <= $signed({1'b0, b1}) - $signed({1'b0, a1});
     du2 <= $signed({1'b0, d1}) - $signed({1'b0, u1});
-    wx_part2[0] <= dx1[3:0] * tp_gain;
-    wx_part2[1] <= dx1[7:4] * tp_gain;
-    wx_part2[2] <= dx1[10:8] * tp_gain;
-    wy_part2[0] <= dy1[3:0] * tp_gain;
-    wy_part2[1] <= dy1[7:4] * tp_gain;
-    wy_part2[2] <= dy1[10:8] * tp_gain;
+    wx_part2[0] <= dx1[3:0] * gain;
+    wx_part2[1] <= dx1[7:4] * gain;
+    wx_part2[2] <= dx1[10:8] * gain;
+    wy_part2[0] <= dy1[3:0] * gain;
+    wy_part2[1] <= dy1[7:4] * gain;
+    wy_part2[2] <= dy1[10:8] * gain;
   end
 
   // Interpolate horizontally
   // (64 - fx) * a + fx * b is formed as 64 * a + fx * (b - a).
-  assign h0_sum = $signed({2'b00, a2, 6'd0}) + $signed({1'b0, tp_fx}) * ba2;
-  assign h1_sum = $signed({2'b00, u2, 6'd0}) + $signed({1'b0, tp_fx}) * du2;
+  assign h0_sum = $signed({2'b00, a2, 6'd0}) + $signed({1'b0, fx_top}) * ba2;
+  assign h1_sum = $signed({2'b00, u2, 6'd0}) + $signed({1'b0, fx_bottom}) * du2;
 
   // Stage 3
   always_ff @(posedge gclk) begin
@@ -227,7 +247,7 @@ module blend_lane #(
 
   // Interpolate vertically
   // (64 - fy) * h0 + fy * h1 is formed as 64 * h0 + fy * (h1 - h0).
-  assign v_sum = $signed({2'b00, h0_4, 6'd0}) + $signed({1'b0, tp_fy}) * dh4;
+  assign v_sum = $signed({2'b00, h0_4, 6'd0}) + $signed({1'b0, fy}) * dh4;
 
   // Stage 5
   always_ff @(posedge gclk) begin

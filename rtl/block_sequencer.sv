@@ -28,6 +28,9 @@ module block_sequencer (
   // Refill pointer and refill ready
   output logic [2:0]  refill_seq,
   output logic [9:0]  refill_beats,
+  output logic        refill_took,
+  output logic        refill_moved,
+  output logic        refill_restarted,
   input  logic        refill_tvalid,
   output logic        refill_tready,
 
@@ -142,6 +145,15 @@ module block_sequencer (
     end else begin
       refill_beats <= refill_beats + 10'(refill_take);
     end
+  end
+
+  // Tell the crossbar how the pointer stepped at the last edge
+  // The crossbar compares the lane heads with every step in advance and picks
+  // one with these flags. They follow the gated pointer registers exactly.
+  always_ff @(posedge clk) begin
+    refill_restarted <= gate_enable & (~leaf_rst_n | place_take);
+    refill_moved <= gate_enable & leaf_rst_n & ~place_take & refill_advance;
+    refill_took <= gate_enable & leaf_rst_n & ~place_take & ~refill_advance & refill_take;
   end
 
   always_ff @(posedge gclk) begin

@@ -88,8 +88,9 @@ module position_solver (
   logic        coord;
   logic [5:0]  count;
   logic [32:0] acc;
-  logic [32:0] mcand;
-  logic [17:0] mplier;
+  logic [31:0] mcand;
+  logic [17:1] mplier;
+  logic [32:0] term;
   logic [8:0]  rem;
   logic [32:0] mac_sum;
   logic [9:0]  rem_shift;
@@ -153,7 +154,7 @@ module position_solver (
   );
 
   // Multiply-accumulate step
-  assign mac_sum = acc + (mplier[0] ? mcand : 33'd0);
+  assign mac_sum = acc + term;
 
   // Restoring division step
   assign rem_shift = {rem, acc[32]};
@@ -357,40 +358,70 @@ module position_solver (
         rem <= 9'd0;
         if (use_mean) begin
           acc <= 33'd0;
-          mcand <= {9'd0, cand_left};
-          mplier <= {10'd0, conf_left};
+          mcand <= {8'd0, cand_left};
+          mplier <= {10'd0, conf_left[7:1]};
         end else begin
           acc <= {9'd0, origin_coord};
-          mcand <= {15'd0, step_coord, 6'd0};
-          mplier <= nominal_mplier;
+          mcand <= {14'd0, step_coord, 6'd0};
+          mplier <= nominal_mplier[17:1];
         end
       end
 
       S_MUL_LEFT: begin
         acc <= mac_sum;
-        mcand <= {mcand[31:0], 1'b0};
-        mplier <= {1'b0, mplier[17:1]};
+        mcand <= {mcand[30:0], 1'b0};
+        mplier <= {1'b0, mplier[17:2]};
         if (count == 6'd0) begin
-          mcand <= {9'd0, cand_top};
-          mplier <= {10'd0, conf_top};
+          mcand <= {8'd0, cand_top};
+          mplier <= {10'd0, conf_top[7:1]};
         end
       end
 
       S_MUL_TOP: begin
         acc <= mac_sum;
-        mcand <= {mcand[31:0], 1'b0};
-        mplier <= {1'b0, mplier[17:1]};
+        mcand <= {mcand[30:0], 1'b0};
+        mplier <= {1'b0, mplier[17:2]};
       end
 
       S_NOMINAL: begin
         acc <= mac_sum;
-        mcand <= {mcand[31:0], 1'b0};
-        mplier <= {1'b0, mplier[17:1]};
+        mcand <= {mcand[30:0], 1'b0};
+        mplier <= {1'b0, mplier[17:2]};
       end
 
       S_DIVIDE: begin
         acc <= quotient;
         rem <= quotient_bit ? rem_diff : rem_shift[8:0];
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // Form the next addend beside the shift registers
+  // The multiplier bit gates the multiplicand a cycle ahead, so the accumulate
+  // is a plain add from registers.
+  always_ff @(posedge gated_clk) begin
+    case (state)
+      S_START: begin
+        if (use_mean) begin
+          term <= {33{conf_left[0]}} & {9'd0, cand_left};
+        end else begin
+          term <= {33{nominal_mplier[0]}} & {15'd0, step_coord, 6'd0};
+        end
+      end
+
+      S_MUL_LEFT: begin
+        if (count == 6'd0) begin
+          term <= {33{conf_top[0]}} & {9'd0, cand_top};
+        end else begin
+          term <= {33{mplier[1]}} & {mcand, 1'b0};
+        end
+      end
+
+      S_MUL_TOP, S_NOMINAL: begin
+        term <= {33{mplier[1]}} & {mcand, 1'b0};
       end
 
       default: begin

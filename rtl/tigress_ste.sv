@@ -108,11 +108,15 @@ module tigress_ste #(
   // verilator lint_off UNUSEDSIGNAL
   logic [LANES-1:0]      lr_valid;
   logic [LANES*15-1:0]   lr_tag;
+  logic [LANES*15-1:0]   lr_next_tag;
   // verilator lint_on UNUSEDSIGNAL
 
-  // Refill pointer and drain requests
+  // Refill pointer, its last step and drain requests
   logic [2:0]   refill_seq;
   logic [9:0]   refill_beats;
+  logic         refill_took;
+  logic         refill_moved;
+  logic         refill_restarted;
   logic         dr_valid;
   logic [2:0]   dr_quad;
   logic [7:0]   dr_addr;
@@ -270,7 +274,8 @@ module tigress_ste #(
       .lr_valid     (lr_valid[i]),
       .lr_p         (lr_p[24*i +: 24]),
       .lr_w         (lr_w[8*i +: 8]),
-      .lr_tag       (lr_tag[15*i +: 15])
+      .lr_tag       (lr_tag[15*i +: 15]),
+      .lr_next_tag  (lr_next_tag[15*i +: 15])
     );
   end
 
@@ -286,9 +291,13 @@ module tigress_ste #(
     .lr_p             (lr_p),
     .lr_w             (lr_w),
     .lr_tag           (lr_tag[14:0]),
+    .lr_next_tag      (lr_next_tag[14:0]),
     .lane_advance     (lane_advance),
     .refill_seq       (refill_seq),
     .refill_beats     (refill_beats),
+    .refill_took      (refill_took),
+    .refill_moved     (refill_moved),
+    .refill_restarted (refill_restarted),
     .refill_tdata     (refill_tdata),
     .refill_tvalid    (refill_tvalid),
     .refill_tready    (refill_tready),
@@ -362,6 +371,9 @@ module tigress_ste #(
     .tp_gain          (tp_gain),
     .refill_seq       (refill_seq),
     .refill_beats     (refill_beats),
+    .refill_took      (refill_took),
+    .refill_moved     (refill_moved),
+    .refill_restarted (refill_restarted),
     .refill_tvalid    (refill_tvalid),
     .refill_tready    (refill_tready),
     .dr_valid         (dr_valid),

@@ -43,7 +43,7 @@ module tile_ingress (
   logic [2:0]   count;
   logic [2:0]   count_next;
   logic         head_valid;
-  logic         head_dest;
+  logic         out_taken;
   logic         pop;
 
   // Register the leaf reset
@@ -70,17 +70,35 @@ module tile_ingress (
 
   assign rx_valid = rx_tvalid & rx_taken;
 
-  // Split the head beat by destination
+  // Load the output register from the queue head
+  // The outputs come straight from flops, so a consumer sees no queue select.
+  // The head moves up when the register is empty or taken in this cycle.
   assign head_valid = (count != 3'd0);
-  assign head_dest = skid_dest[read_ptr];
-  assign pop = head_valid & (head_dest ? pb_ready : win_ready);
+  assign out_taken = (win_valid & win_ready) | (pb_valid & pb_ready);
+  assign pop = head_valid & (~(win_valid | pb_valid) | out_taken);
 
-  assign win_valid = head_valid & ~head_dest;
-  assign win_data = skid_data[read_ptr];
-  assign win_last = skid_last[read_ptr];
-  assign pb_valid = head_valid & head_dest;
-  assign pb_data = skid_data[read_ptr];
-  assign pb_last = skid_last[read_ptr];
+  always_ff @(posedge clk) begin
+    if (!rst_leaf_n) begin
+      win_valid <= 1'b0;
+      pb_valid <= 1'b0;
+    end else if (pop) begin
+      win_valid <= ~skid_dest[read_ptr];
+      pb_valid <= skid_dest[read_ptr];
+    end else if (out_taken) begin
+      win_valid <= 1'b0;
+      pb_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      win_data <= skid_data[read_ptr];
+      win_last <= skid_last[read_ptr];
+    end
+  end
+
+  assign pb_data = win_data;
+  assign pb_last = win_last;
 
   // Write the skid buffer
   always_ff @(posedge clk) begin
@@ -112,12 +130,14 @@ module tile_ingress (
 
   // Offer ready while a beat in flight still fits
   // A beat may be in the input register and another taken this cycle, so
-  // ready counts the current ready as one more beat on its way.
+  // ready counts the current ready as one more beat on its way. The beat that
+  // leaves in this cycle is not counted, which keeps the consumers' ready
+  // signals off this path and costs one cycle of ready after a stall.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       tile_tready <= 1'b0;
     end else begin
-      tile_tready <= ({1'b0, count_next} + {3'b000, tile_tready}) < 4'(DEPTH);
+      tile_tready <= ({1'b0, count} + {3'b000, rx_valid} + {3'b000, tile_tready}) < 4'(DEPTH);
     end
   end
 

@@ -430,14 +430,19 @@ module tile_row_buffer #(
       assign lb_tag = {s1_tile_last, (s1_beat == 9'd511), s1_block, 1'b0, s1_beat};
     end else begin : g_beat_4
       logic        phase;
+      logic        phase_position;
       logic [12:0] s1_sc_upper;
 
       // Issue the lower then the upper half of each window beat
+      // A second copy of the phase selects the source column alone, because
+      // the lanes' edge checks follow it and the pixel selects load the first.
       always_ff @(posedge clk) begin
         if (!rst_leaf_n) begin
           phase <= 1'b0;
+          phase_position <= 1'b0;
         end else if (lane_advance & s1_valid) begin
           phase <= ~phase;
+          phase_position <= ~phase_position;
         end
       end
 
@@ -451,7 +456,7 @@ module tile_row_buffer #(
       assign lb_b = phase ? s1_b[127:64] : s1_b[63:0];
       assign lb_u = phase ? s1_u[127:64] : s1_u[63:0];
       assign lb_d = phase ? s1_d[127:64] : s1_d[63:0];
-      assign lb_sc = phase ? s1_sc_upper : s1_sc;
+      assign lb_sc = phase_position ? s1_sc_upper : s1_sc;
       assign lb_tag = {s1_tile_last, (s1_beat == 9'd511) & phase, s1_block, s1_beat, phase};
     end
   endgenerate

@@ -14,12 +14,16 @@ module update_crossbar #(
   input  logic [LANES*8-1:0]    lr_w,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [14:0]           lr_tag,
+  input  logic [14:0]           lr_next_tag,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                  lane_advance,
 
-  // Refill pointer and refill port
+  // Refill pointer, its last step and the refill port
   input  logic [2:0]            refill_seq,
   input  logic [9:0]            refill_beats,
+  input  logic                  refill_took,
+  input  logic                  refill_moved,
+  input  logic                  refill_restarted,
   input  logic [255:0]          refill_tdata,
   input  logic                  refill_tvalid,
   input  logic                  refill_tready,
@@ -69,6 +73,14 @@ module update_crossbar #(
   logic [9:0]           head_beat;
   logic [9:0]           head_refill_beat;
   logic [2:0]           head_age;
+  logic [2:0]           next_seq;
+  logic [9:0]           next_refill_beat;
+  logic [2:0]           next_age;
+  logic [1:0]           pass_stay;
+  logic [1:0]           pass_take;
+  logic [1:0]           pass_move;
+  logic [1:0]           pass_restart;
+  logic                 head_moved;
   logic                 passed;
   logic                 lane_take;
   logic [WORDS*64-1:0]  head_words;
@@ -101,7 +113,7 @@ module update_crossbar #(
   // Drain collection and port buffer
   logic [8:0]           drain_count;
   logic [7:0]           quad_ready;
-  logic [2:0]           collect_quad;
+  logic [7:0]           collect_select [4];
   logic                 collect;
   logic [7:0]           take_quad;
   logic [255:0]         collect_words;
@@ -119,15 +131,59 @@ module update_crossbar #(
     leaf_rst_n <= rst_n;
   end
 
-  // Check the lane head against the refill pointer
+  // Decide whether a beat of block age behind the pointer has passed
+  function automatic logic beat_passed(input logic [2:0] age, input logic beat_accepted);
+    return ((age == 3'd0) & beat_accepted) | ((age != 3'd0) & ~age[2]);
+  endfunction
+
+  // Check the lane heads against the refill pointer one cycle early
+  // lane_advance fans out to every lane and the row buffer, so the compare of a
+  // head tag with the pointer is made in the cycle before, for both tags that
+  // can stand in the head (the current one, or the one behind it when the head
+  // moves) and for every step the pointer can take. The lane's tag registers
+  // load on every gated edge, which comes with lane_advance or cg_force.
   assign head_seq = lr_tag[12:10];
   assign head_beat = lr_tag[9:0];
   assign head_refill_beat = head_beat >> (SEG_BITS - 3);
   assign head_age = refill_seq - head_seq;
-  assign passed = ((head_age == 3'd0) & (head_refill_beat < refill_beats))
-                | ((head_age != 3'd0) & ~head_age[2]);
+  assign next_seq = lr_next_tag[12:10];
+  assign next_refill_beat = lr_next_tag[9:0] >> (SEG_BITS - 3);
+  assign next_age = refill_seq - next_seq;
+
+  always_ff @(posedge clk) begin
+    head_moved <= lane_advance | cg_force;
+    pass_stay <= {beat_passed(next_age, next_refill_beat < refill_beats),
+                  beat_passed(head_age, head_refill_beat < refill_beats)};
+    pass_take <= {beat_passed(next_age, next_refill_beat <= refill_beats),
+                  beat_passed(head_age, head_refill_beat <= refill_beats)};
+    pass_move <= {beat_passed(next_age + 3'd1, 1'b0),
+                  beat_passed(head_age + 3'd1, 1'b0)};
+    pass_restart <= {beat_passed(3'd0 - next_seq, 1'b0),
+                     beat_passed(3'd0 - head_seq, 1'b0)};
+  end
+
+  // Pick the compare for the head now in place and the pointer's last step
+  always_comb begin
+    if (refill_restarted) begin
+      passed = pass_restart[head_moved];
+    end else if (refill_moved) begin
+      passed = pass_move[head_moved];
+    end else if (refill_took) begin
+      passed = pass_take[head_moved];
+    end else begin
+      passed = pass_stay[head_moved];
+    end
+  end
+
   assign lane_take = lr_valid & passed;
   assign lane_advance = ~lr_valid | passed;
+
+  // Check the early compare against the pointer
+  always_ff @(posedge clk) begin
+    if (leaf_rst_n & lr_valid) begin
+      early_compare: assert (passed == beat_passed(head_age, head_refill_beat < refill_beats));
+    end
+  end
 
   // Pair the lanes into accumulator words
   for (genvar m = 0; m < WORDS; m++) begin : g_pair
@@ -279,22 +335,40 @@ module update_crossbar #(
   end
 
   // Collect the next beat in order when the skid register is free
-  assign collect_quad = drain_count[2:0];
-  assign collect = quad_ready[collect_quad] & ~skid_valid;
-  assign collect_words = bk_drain_data[256*collect_quad +: 256];
+  // The quad in turn is kept one-hot in four equal copies, one for each word of
+  // the beat, so the count does not drive the wide select.
+  assign collect = (|(quad_ready & collect_select[0])) & ~skid_valid;
   assign collect_last = &drain_count;
 
+  always_comb begin
+    collect_words = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int q = 0; q < 8; q++) begin
+        collect_words[64*k +: 64] = collect_words[64*k +: 64]
+                                  | ({64{collect_select[k][q]}} & bk_drain_data[256*q + 64*k +: 64]);
+      end
+    end
+  end
+
   for (genvar q = 0; q < 8; q++) begin : g_take
-    assign take_quad[q] = collect & (collect_quad == 3'(q));
+    assign take_quad[q] = collect & collect_select[0][q];
   end
 
   always_ff @(posedge clk) begin
     if (!leaf_rst_n) begin
       drain_count <= '0;
       drain_collected <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        collect_select[k] <= 8'd1;
+      end
     end else begin
       drain_count <= drain_count + 9'(collect);
       drain_collected <= collect;
+      if (collect) begin
+        for (int k = 0; k < 4; k++) begin
+          collect_select[k] <= {collect_select[k][6:0], collect_select[k][7]};
+        end
+      end
     end
   end
 

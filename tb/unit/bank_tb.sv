@@ -65,6 +65,10 @@ module bank_tb;
   logic [LANES*24-1:0]  lr_p;
   logic [LANES*8-1:0]   lr_w;
   logic [14:0]          lr_tag;
+  logic [14:0]          lr_next_tag;
+  logic                 refill_took;
+  logic                 refill_moved;
+  logic                 refill_restarted;
   logic                 lane_advance;
   logic [3:0]           bank_group_clk;
   logic [31:0]          bk_lane_valid;
@@ -121,6 +125,9 @@ module bank_tb;
     .tp_gain          (tp_gain),
     .refill_seq       (refill_seq),
     .refill_beats     (refill_beats),
+    .refill_took      (refill_took),
+    .refill_moved     (refill_moved),
+    .refill_restarted (refill_restarted),
     .refill_tvalid    (refill_tvalid),
     .refill_tready    (refill_tready),
     .dr_valid         (dr_valid),
@@ -148,9 +155,13 @@ module bank_tb;
     .lr_p             (lr_p),
     .lr_w             (lr_w),
     .lr_tag           (lr_tag),
+    .lr_next_tag      (lr_next_tag),
     .lane_advance     (lane_advance),
     .refill_seq       (refill_seq),
     .refill_beats     (refill_beats),
+    .refill_took      (refill_took),
+    .refill_moved     (refill_moved),
+    .refill_restarted (refill_restarted),
     .refill_tdata     (refill_tdata),
     .refill_tvalid    (refill_tvalid),
     .refill_tready    (refill_tready),
@@ -383,6 +394,10 @@ module bank_tb;
       end
     end
   end
+
+  // Offer the tag that the head takes when it moves
+  assign lr_next_tag = {lane_block == tile_blocks(lane_tile) - 1, lane_beat == LANE_BEATS - 1,
+                        3'(lane_block), 10'(lane_beat)};
 
   // Drive the lane head registers, which move only with lane_advance
   always @(posedge clk) begin
