@@ -62,7 +62,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=3",
+      "+test=corner",
+      "+test=overlap",
+      "+test=correlate",
+      "+test=reset_core +seed=1",
+      "+test=reset_cfg +seed=2",
+      "+test=reset_both +seed=2",
+      "+test=regs"
     ]
   },
   "spec": "doc/plan.rst",
