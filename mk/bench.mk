@@ -12,7 +12,7 @@ BENCH_SEED ?= 1
 BENCH_START ?= +verilator+rand+reset+2
 # Runs separated by semicolons, in place of the plusargs of design.json
 BENCH_RUNS ?=
-BENCH_JSON = python3 -c 'import json, sys; print(sys.argv[2].join(eval("json.load(open(\"design.json\"))" + sys.argv[1])))'
+BENCH_JSON = python3 -c 'import json, sys; print(sys.argv[2].encode().decode("unicode_escape").join(eval("json.load(open(\"design.json\"))" + sys.argv[1])))'
 BENCH_RTL = $(shell $(BENCH_JSON) '["files"]' ' ')
 BENCH_TB = $(shell $(BENCH_JSON) '["bench"]["files"]' ' ')
 BENCH_MODELS := models/fakeram_256x64.sv models/fakeram_256x128.sv models/fakeram7_128x64.sv tb/unit/ICGx2_ASAP7_75t_R.sv
