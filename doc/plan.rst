@@ -227,11 +227,14 @@ lane updates never wait.
 
 Clock gating. Each bank group (eight banks) has a clock gate, enabled while any
 operation is in its banks' pipelines, in the crossbar stages for its quads or
-waiting in its registers. Each lane has a clock gate, enabled while its pipeline
-holds a beat and is not stalled. The correlator, the solver, the tile row buffer
-and the block sequencer have one each. Every functional clock-gate enable is
-forced on while the domain is in reset, so that a synchronous reset reaches the
-gated registers (see Resets).
+waiting in its registers. Each lane has a clock gate, enabled while a tile is
+active or its pipeline holds a beat. The correlator, the solver, the tile row
+buffer and the block sequencer have one each. Every enable comes straight from
+a flop beside its gate, which is set one cycle ahead whenever a register behind
+the gate may need the next edge and is forced on while the domain is in reset,
+so that a synchronous reset reaches the gated registers (see Resets). Registers
+that must hold during a stall have load enables of their own, so an extra edge
+changes nothing.
 
 .. include:: protocol_check.rst
 

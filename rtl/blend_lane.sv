@@ -7,6 +7,7 @@ module blend_lane #(
   input  logic               cg_force,
   input  logic               scan_en,
 
+  input  logic               tile_active,
   input  logic               lane_advance,
   input  logic               lb_valid,
   input  logic [15:0]        lb_a,
@@ -32,6 +33,8 @@ module blend_lane #(
 
   logic               rst_leaf_n;
   logic               gclk;
+  logic               gate_enable;
+  logic               stage_load;
   logic [STAGES-1:1]  valid;
   logic [5:0]         fx_top;
   logic [5:0]         fx_bottom;
@@ -109,15 +112,31 @@ module blend_lane #(
     rst_leaf_n <= rst_n;
   end
 
-  // Gate the clock while empty or stalled
-  // Data registers load on every gated edge, and the valid bits alone follow
-  // lane_advance, because the enable already holds the pipeline in a stall.
+  // Enable the gate a cycle ahead
+  // A beat reaches the lanes only while a tile is active, so the tile flag and
+  // the valid bits of this cycle cover every beat that needs the next edge.
+  always_ff @(posedge clk) begin
+    gate_enable <= cg_force | tile_active | lb_valid | (|valid) | lr_valid;
+  end
+
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (cg_force | (lane_advance & (lb_valid | (|valid) | lr_valid))),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
+
+  // Check that no beat waits on a closed gate
+  always_ff @(posedge clk) begin
+    if (rst_leaf_n === 1'b1) begin
+      gate_covers_beats: assert (gate_enable | ~(lb_valid | (|valid) | lr_valid));
+    end
+  end
+
+  // Load the stages only on an advance
+  // The gate also opens during a stall, which must not move the data. The
+  // reset force keeps the loads that the forced gate gave before.
+  assign stage_load = lane_advance | cg_force;
 
   // Step the valid bits
   always_ff @(posedge gclk) begin
@@ -137,11 +156,13 @@ module blend_lane #(
       logic [14:0] tag [1:STAGES-1];
 
       always_ff @(posedge gclk) begin
-        tag[1] <= lb_tag;
-        for (int i = 2; i < STAGES; i++) begin
-          tag[i] <= tag[i - 1];
+        if (stage_load) begin
+          tag[1] <= lb_tag;
+          for (int i = 2; i < STAGES; i++) begin
+            tag[i] <= tag[i - 1];
+          end
+          lr_tag <= tag[STAGES-1];
         end
-        lr_tag <= tag[STAGES-1];
       end
 
       assign lr_next_tag = tag[STAGES-1];
@@ -194,28 +215,32 @@ module blend_lane #(
 
   // Stage 1
   always_ff @(posedge gclk) begin
-    a1 <= (col_a_ok & row_a_ok) ? lb_a : 16'd0;
-    b1 <= (col_b_ok & row_a_ok) ? lb_b : 16'd0;
-    u1 <= (col_a_ok & row_u_ok) ? lb_u : 16'd0;
-    d1 <= (col_b_ok & row_u_ok) ? lb_d : 16'd0;
-    dx1 <= dx;
-    dy1 <= dy;
+    if (stage_load) begin
+      a1 <= (col_a_ok & row_a_ok) ? lb_a : 16'd0;
+      b1 <= (col_b_ok & row_a_ok) ? lb_b : 16'd0;
+      u1 <= (col_a_ok & row_u_ok) ? lb_u : 16'd0;
+      d1 <= (col_b_ok & row_u_ok) ? lb_d : 16'd0;
+      dx1 <= dx;
+      dy1 <= dy;
+    end
   end
 
   // Stage 2
   // The products dx * G and dy * G are formed from distance bits 3:0, 7:4
   // and 10:8 and summed over the next two stages.
   always_ff @(posedge gclk) begin
-    a2 <= a1;
-    u2 <= u1;
-    ba2 <= $signed({1'b0, b1}) - $signed({1'b0, a1});
-    du2 <= $signed({1'b0, d1}) - $signed({1'b0, u1});
-    wx_part2[0] <= dx1[3:0] * gain;
-    wx_part2[1] <= dx1[7:4] * gain;
-    wx_part2[2] <= dx1[10:8] * gain;
-    wy_part2[0] <= dy1[3:0] * gain;
-    wy_part2[1] <= dy1[7:4] * gain;
-    wy_part2[2] <= dy1[10:8] * gain;
+    if (stage_load) begin
+      a2 <= a1;
+      u2 <= u1;
+      ba2 <= $signed({1'b0, b1}) - $signed({1'b0, a1});
+      du2 <= $signed({1'b0, d1}) - $signed({1'b0, u1});
+      wx_part2[0] <= dx1[3:0] * gain;
+      wx_part2[1] <= dx1[7:4] * gain;
+      wx_part2[2] <= dx1[10:8] * gain;
+      wy_part2[0] <= dy1[3:0] * gain;
+      wy_part2[1] <= dy1[7:4] * gain;
+      wy_part2[2] <= dy1[10:8] * gain;
+    end
   end
 
   // Interpolate horizontally
@@ -225,12 +250,14 @@ module blend_lane #(
 
   // Stage 3
   always_ff @(posedge gclk) begin
-    h0_3 <= h0_sum[21:0];
-    h1_3 <= h1_sum[21:0];
-    wx_low3 <= {4'd0, wx_part2[0]} + {wx_part2[1], 4'd0};
-    wx_high3 <= wx_part2[2][18:0];
-    wy_low3 <= {4'd0, wy_part2[0]} + {wy_part2[1], 4'd0};
-    wy_high3 <= wy_part2[2][18:0];
+    if (stage_load) begin
+      h0_3 <= h0_sum[21:0];
+      h1_3 <= h1_sum[21:0];
+      wx_low3 <= {4'd0, wx_part2[0]} + {wx_part2[1], 4'd0};
+      wx_high3 <= wx_part2[2][18:0];
+      wy_low3 <= {4'd0, wy_part2[0]} + {wy_part2[1], 4'd0};
+      wy_high3 <= wy_part2[2][18:0];
+    end
   end
 
   // Saturate the ramps
@@ -239,10 +266,12 @@ module blend_lane #(
 
   // Stage 4
   always_ff @(posedge gclk) begin
-    h0_4 <= h0_3;
-    dh4 <= $signed({1'b0, h1_3}) - $signed({1'b0, h0_3});
-    wx4 <= (wx_sum[26:16] != 11'd0) ? 8'd255 : wx_sum[15:8];
-    wy4 <= (wy_sum[26:16] != 11'd0) ? 8'd255 : wy_sum[15:8];
+    if (stage_load) begin
+      h0_4 <= h0_3;
+      dh4 <= $signed({1'b0, h1_3}) - $signed({1'b0, h0_3});
+      wx4 <= (wx_sum[26:16] != 11'd0) ? 8'd255 : wx_sum[15:8];
+      wy4 <= (wy_sum[26:16] != 11'd0) ? 8'd255 : wy_sum[15:8];
+    end
   end
 
   // Interpolate vertically
@@ -251,8 +280,10 @@ module blend_lane #(
 
   // Stage 5
   always_ff @(posedge gclk) begin
-    v5 <= v_sum[27:12];
-    wxy5 <= wx4 * wy4;
+    if (stage_load) begin
+      v5 <= v_sum[27:12];
+      wxy5 <= wx4 * wy4;
+    end
   end
 
   // Divide the weight product by 255
@@ -260,21 +291,27 @@ module blend_lane #(
 
   // Stage 6
   always_ff @(posedge gclk) begin
-    v6 <= v5;
-    w6 <= w_sum[15:8];
+    if (stage_load) begin
+      v6 <= v5;
+      w6 <= w_sum[15:8];
+    end
   end
 
   // Stage 7
   always_ff @(posedge gclk) begin
-    p_low7 <= v6 * w6[3:0];
-    p_high7 <= v6 * w6[7:4];
-    w7 <= w6;
+    if (stage_load) begin
+      p_low7 <= v6 * w6[3:0];
+      p_high7 <= v6 * w6[7:4];
+      w7 <= w6;
+    end
   end
 
   // Form the contribution in the head registers
   always_ff @(posedge gclk) begin
-    lr_p <= {4'd0, p_low7} + {p_high7, 4'd0};
-    lr_w <= w7;
+    if (stage_load) begin
+      lr_p <= {4'd0, p_low7} + {p_high7, 4'd0};
+      lr_w <= w7;
+    end
   end
 
 endmodule

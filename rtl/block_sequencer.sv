@@ -8,6 +8,7 @@ module block_sequencer (
 
   // Placement from the position solver
   input  logic        place_valid,
+  input  logic        place_soon,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0] place_x,
   input  logic [23:0] place_y,
@@ -59,7 +60,9 @@ module block_sequencer (
 
   logic        leaf_rst_n;
   logic        gclk;
+  logic        gate_request;
   logic        gate_enable;
+  logic        edge_enable;
 
   // Placement
   logic        place_take;
@@ -92,8 +95,15 @@ module block_sequencer (
     leaf_rst_n <= rst_n;
   end
 
-  // Gate the clock between tiles
-  assign gate_enable = cg_force | tile_active | place_valid;
+  // Enable the gate a cycle ahead, between tiles off
+  // The solver flags a placement a cycle before it offers it. A copy of the
+  // enable serves the pointer flags, so the gate's own flop drives only the gate.
+  assign gate_request = cg_force | tile_active | place_valid | place_soon;
+
+  always_ff @(posedge clk) begin
+    gate_enable <= gate_request;
+    edge_enable <= gate_request;
+  end
 
   clock_gate u_gate (
     .clk         (clk),
@@ -101,6 +111,13 @@ module block_sequencer (
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
+
+  // Check that no tile or placement waits on a closed gate
+  always_ff @(posedge clk) begin
+    if (leaf_rst_n === 1'b1) begin
+      gate_covers_tile: assert (gate_enable | ~(tile_active | place_valid));
+    end
+  end
 
   // Take a placement when idle
   assign place_ready = leaf_rst_n & ~tile_active;
@@ -151,9 +168,9 @@ module block_sequencer (
   // The crossbar compares the lane heads with every step in advance and picks
   // one with these flags. They follow the gated pointer registers exactly.
   always_ff @(posedge clk) begin
-    refill_restarted <= gate_enable & (~leaf_rst_n | place_take);
-    refill_moved <= gate_enable & leaf_rst_n & ~place_take & refill_advance;
-    refill_took <= gate_enable & leaf_rst_n & ~place_take & ~refill_advance & refill_take;
+    refill_restarted <= edge_enable & (~leaf_rst_n | place_take);
+    refill_moved <= edge_enable & leaf_rst_n & ~place_take & refill_advance;
+    refill_took <= edge_enable & leaf_rst_n & ~place_take & ~refill_advance & refill_take;
   end
 
   always_ff @(posedge gclk) begin

@@ -4,10 +4,12 @@ module phase_correlator (
   input  logic         rst_n,
   input  logic         cg_force,
   input  logic         scan_en,
+  input  logic         pb_soon,
   input  logic         pb_valid,
   input  logic [127:0] pb_data,
   input  logic         pb_last,
   output logic         pb_ready,
+  output logic         cr_soon,
   output logic         cr_valid,
   output logic [12:0]  cr_dx,
   output logic [12:0]  cr_dy,
@@ -213,8 +215,12 @@ module phase_correlator (
     leaf_rst_n <= rst_n;
   end
 
-  // Gate the clock while idle
-  assign clock_enable = cg_force | pb_valid | pair_ready | running | fit_busy;
+  // Enable the gate a cycle ahead, while idle off
+  // The ingress flags a patch beat a cycle before it offers it, a taken beat
+  // or a full pair leads to the run, and the run to the fit.
+  always_ff @(posedge clk) begin
+    clock_enable <= cg_force | pb_soon | pair_ready | running | fit_busy;
+  end
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -222,6 +228,17 @@ module phase_correlator (
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
+
+  // Check that no work waits on a closed gate
+  always_ff @(posedge clk) begin
+    if (leaf_rst_n === 1'b1) begin
+      gate_covers_work: assert (clock_enable | ~(pb_valid | pair_ready | running | fit_busy));
+    end
+  end
+
+  // Tell the solver that a record may come
+  // The fit runs before and while a record is offered.
+  assign cr_soon = fit_busy;
 
   // Take patch pairs
   corr_intake u_intake (
@@ -443,7 +460,13 @@ module phase_correlator (
   // Write port: row and inverse row words, column read-modify-write, surface words
   always_comb begin
     merged = word1;
-    merged[32*output_line[1:0] +: 32] = {engine_out_im, engine_out_re};
+    // Select the lane with constant offsets. A variable offset here is
+    // lowered to a select with a negative base, which the simulator misreads.
+    for (int lane = 0; lane < 4; lane++) begin
+      if (output_line[1:0] == lane) begin
+        merged[32*lane +: 32] = {engine_out_im, engine_out_re};
+      end
+    end
   end
 
   always_comb begin

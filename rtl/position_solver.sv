@@ -6,6 +6,7 @@ module position_solver (
   input  logic        cg_force,
   input  logic        scan_en,
 
+  input  logic        cr_soon,
   input  logic        cr_valid,
   input  logic [12:0] cr_dx,
   input  logic [12:0] cr_dy,
@@ -23,6 +24,7 @@ module position_solver (
   output logic        pos_valid,
   input  logic        pos_ready,
 
+  output logic        place_soon,
   output logic        place_valid,
   output logic [23:0] place_x,
   output logic [23:0] place_y,
@@ -51,6 +53,7 @@ module position_solver (
   logic gated_clk;
   logic clock_enable;
   logic waiting;
+  logic emit_done;
   logic take_left;
   logic take_top;
 
@@ -125,8 +128,18 @@ module position_solver (
   end
 
   // Gate the clock while waiting on a stream
+  // The enable is registered, so it predicts the next cycle. An offset comes
+  // only while the correlator's fit runs, and the record leaves the emit state
+  // once both valid flops are clear or taken in this cycle.
   assign waiting = (state == S_LEFT) | (state == S_TOP) | ((state == S_EMIT) & (pos_valid | place_valid));
-  assign clock_enable = ~waiting | cr_valid | cg_force;
+  assign emit_done = (state == S_EMIT) & (~pos_valid | pos_ready) & (~place_valid | place_ready);
+
+  always_ff @(posedge clk) begin
+    clock_enable <= cg_force
+                  | cr_soon
+                  | emit_done
+                  | ~((state == S_LEFT) | (state == S_TOP) | (state == S_EMIT));
+  end
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -134,6 +147,16 @@ module position_solver (
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
+
+  // Check that no step waits on a closed gate
+  always_ff @(posedge clk) begin
+    if (rst_leaf_n === 1'b1) begin
+      gate_covers_steps: assert (clock_enable | (waiting & ~cr_valid));
+    end
+  end
+
+  // Flag the placement a cycle ahead for the block sequencer
+  assign place_soon = (state == S_WRITE);
 
   // Decode the offset handshakes
   assign cr_ready = (state == S_LEFT) | (state == S_TOP);

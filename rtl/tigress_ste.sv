@@ -77,6 +77,7 @@ module tigress_ste #(
   logic [127:0] win_data;
   logic         win_last;
   logic         win_ready;
+  logic         pb_soon;
   logic         pb_valid;
   logic [127:0] pb_data;
   logic         pb_last;
@@ -143,11 +144,13 @@ module tigress_ste #(
   logic [31:0]   weight_sat_evt;
 
   // Offsets and placement
+  logic         cr_soon;
   logic         cr_valid;
   logic [12:0]  cr_dx;
   logic [12:0]  cr_dy;
   logic [7:0]   cr_conf;
   logic         cr_ready;
+  logic         place_soon;
   logic         place_valid;
   logic [23:0]  place_x;
   logic [23:0]  place_y;
@@ -217,6 +220,7 @@ module tigress_ste #(
     .win_data    (win_data),
     .win_last    (win_last),
     .win_ready   (win_ready),
+    .pb_soon     (pb_soon),
     .pb_valid    (pb_valid),
     .pb_data     (pb_data),
     .pb_last     (pb_last),
@@ -259,6 +263,7 @@ module tigress_ste #(
       .rst_n        (core_rst_dist_n),
       .cg_force     (core_cg_force),
       .scan_en      (scan_en),
+      .tile_active  (tile_active),
       .lane_advance (lane_advance),
       .lb_valid     (lb_valid),
       .lb_a         (lb_a[16*i +: 16]),
@@ -357,6 +362,7 @@ module tigress_ste #(
     .cg_force         (core_cg_force),
     .scan_en          (scan_en),
     .place_valid      (place_valid),
+    .place_soon       (place_soon),
     .place_x          (place_x),
     .place_y          (place_y),
     .place_ready      (place_ready),
@@ -396,10 +402,12 @@ module tigress_ste #(
     .rst_n      (core_rst_dist_n),
     .cg_force   (core_cg_force),
     .scan_en    (scan_en),
+    .pb_soon    (pb_soon),
     .pb_valid   (pb_valid),
     .pb_data    (pb_data),
     .pb_last    (pb_last),
     .pb_ready   (pb_ready),
+    .cr_soon    (cr_soon),
     .cr_valid   (cr_valid),
     .cr_dx      (cr_dx),
     .cr_dy      (cr_dy),
@@ -414,6 +422,7 @@ module tigress_ste #(
     .port_rst_n     (core_port_rst_n),
     .cg_force       (core_cg_force),
     .scan_en        (scan_en),
+    .cr_soon        (cr_soon),
     .cr_valid       (cr_valid),
     .cr_dx          (cr_dx),
     .cr_dy          (cr_dy),
@@ -428,6 +437,7 @@ module tigress_ste #(
     .pos_data       (pos_data),
     .pos_valid      (pos_valid),
     .pos_ready      (pos_ready),
+    .place_soon     (place_soon),
     .place_valid    (place_valid),
     .place_x        (place_x),
     .place_y        (place_y),

@@ -19,6 +19,7 @@ module tile_ingress (
   output logic         win_last,
   input  logic         win_ready,
 
+  output logic         pb_soon,
   output logic         pb_valid,
   output logic [127:0] pb_data,
   output logic         pb_last,
@@ -96,6 +97,9 @@ module tile_ingress (
       win_last <= skid_last[read_ptr];
     end
   end
+
+  // Flag a patch beat a cycle ahead for the correlator's clock gate
+  assign pb_soon = pb_valid | (head_valid & skid_dest[read_ptr]);
 
   assign pb_data = win_data;
   assign pb_last = win_last;

@@ -38,6 +38,7 @@ module tile_row_buffer #(
   logic         rst_leaf_n;
   logic         gclk;
   logic         gate_enable;
+  logic         stage_load;
 
   // Input side
   logic         accept;
@@ -130,11 +131,12 @@ module tile_row_buffer #(
     rst_leaf_n <= rst_n;
   end
 
-  // Gate the stage and history registers
-  // They load on every gated edge, which comes only with a window advance, so
-  // lane_advance drives the gate and a few control registers and not the
-  // enables of some 3,000 registers. The input side runs on the free clock.
-  assign gate_enable = cg_force | (window_advance & (head_valid | s0_valid));
+  // Enable the gate a cycle ahead
+  // A beat needs the next gated edge only while it is at the queue head or in
+  // stage 0, and either place is reached from a push or one of them.
+  always_ff @(posedge clk) begin
+    gate_enable <= cg_force | queue_push | head_valid | s0_valid;
+  end
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -142,6 +144,18 @@ module tile_row_buffer #(
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
+
+  // Check that no beat waits on a closed gate
+  always_ff @(posedge clk) begin
+    if (rst_leaf_n === 1'b1) begin
+      gate_covers_beats: assert (gate_enable | ~(head_valid | s0_valid));
+    end
+  end
+
+  // Load the stage and history registers only on a window advance
+  // The gate also opens during a stall, which must not move the data. The
+  // reset force keeps the loads that the forced gate gave before.
+  assign stage_load = window_advance | cg_force;
 
   // Decide where an incoming beat goes
   // A beat bypasses the memory only while the memory holds nothing, so beats
@@ -343,15 +357,17 @@ module tile_row_buffer #(
   end
 
   always_ff @(posedge gclk) begin
-    s0_data <= head_data;
-    s0_row_first <= head_row_first;
-    s0_col_first <= (out_beat[2:0] == 3'd0);
-    s0_col_last <= (out_beat[2:0] == 3'd7);
-    s0_sc <= {1'b0, out_col, out_beat[2:0], 3'b000} - {7'd0, tp_ax};
-    s0_sr <= {1'b0, out_row, out_beat[8:3]} - {7'd0, tp_ay};
-    s0_beat <= out_beat;
-    s0_block <= out_block;
-    s0_tile_last <= out_tile_last;
+    if (stage_load) begin
+      s0_data <= head_data;
+      s0_row_first <= head_row_first;
+      s0_col_first <= (out_beat[2:0] == 3'd0);
+      s0_col_last <= (out_beat[2:0] == 3'd7);
+      s0_sc <= {1'b0, out_col, out_beat[2:0], 3'b000} - {7'd0, tp_ax};
+      s0_sr <= {1'b0, out_row, out_beat[8:3]} - {7'd0, tp_ay};
+      s0_beat <= out_beat;
+      s0_block <= out_block;
+      s0_tile_last <= out_tile_last;
+    end
   end
 
   // Select the neighbors of the beat's first pixel
@@ -372,7 +388,7 @@ module tile_row_buffer #(
   // The corner pixel is taken from the halo of window k before window k
   // overwrites it, and serves window k+1.
   always_ff @(posedge gclk) begin
-    if (s0_valid) begin
+    if (stage_load & s0_valid) begin
       previous_a <= s0_data[127:112];
       previous_u <= next_u[127:112];
       for (int i = 0; i < 7; i++) begin
@@ -404,15 +420,17 @@ module tile_row_buffer #(
   end
 
   always_ff @(posedge gclk) begin
-    s1_a <= s0_data;
-    s1_b <= {s0_data[111:0], next_b0};
-    s1_u <= next_u;
-    s1_d <= {next_u[111:0], next_d0};
-    s1_sc <= s0_sc;
-    s1_sr <= s0_sr;
-    s1_beat <= s0_beat;
-    s1_block <= s0_block;
-    s1_tile_last <= s0_tile_last;
+    if (stage_load) begin
+      s1_a <= s0_data;
+      s1_b <= {s0_data[111:0], next_b0};
+      s1_u <= next_u;
+      s1_d <= {next_u[111:0], next_d0};
+      s1_sc <= s0_sc;
+      s1_sr <= s0_sr;
+      s1_beat <= s0_beat;
+      s1_block <= s0_block;
+      s1_tile_last <= s0_tile_last;
+    end
   end
 
   // Drive the lane beat
@@ -449,7 +467,9 @@ module tile_row_buffer #(
       assign window_advance = lane_advance & (~s1_valid | phase);
 
       always_ff @(posedge gclk) begin
-        s1_sc_upper <= s0_sc + 13'd4;
+        if (stage_load) begin
+          s1_sc_upper <= s0_sc + 13'd4;
+        end
       end
 
       assign lb_a = phase ? s1_a[127:64] : s1_a[63:0];

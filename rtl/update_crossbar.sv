@@ -124,6 +124,8 @@ module update_crossbar #(
   logic                 skid_last;
 
   // Clock gating
+  logic [3:0]           group_request;
+  logic [3:0]           group_need;
   logic [3:0]           group_enable;
 
   // Register the leaf reset
@@ -141,7 +143,7 @@ module update_crossbar #(
   // head tag with the pointer is made in the cycle before, for both tags that
   // can stand in the head (the current one, or the one behind it when the head
   // moves) and for every step the pointer can take. The lane's tag registers
-  // load on every gated edge, which comes with lane_advance or cg_force.
+  // load with lane_advance or cg_force.
   assign head_seq = lr_tag[12:10];
   assign head_beat = lr_tag[9:0];
   assign head_refill_beat = head_beat >> (SEG_BITS - 3);
@@ -295,14 +297,24 @@ module update_crossbar #(
     end
   end
 
-  // Gate each bank group while its quads and banks are idle
+  // Enable each bank group gate a cycle ahead
+  // Work at t+1 comes from t: requests, refills and drain reads fill stage 1, stage 1 fills stage 2, stage 2 and busy banks keep banks busy.
   for (genvar g = 0; g < 4; g++) begin : g_group
-    assign group_enable[g] = cg_force
-                           | (|s1_lane_bank[8*g +: 8])
-                           | (|s1_refill_quad[2*g +: 2])
-                           | (|s1_drain_quad[2*g +: 2])
-                           | (|s2_busy[2*g +: 2])
-                           | (|bk_busy[8*g +: 8]);
+    assign group_need[g] = (|s1_lane_bank[8*g +: 8])
+                         | (|s1_refill_quad[2*g +: 2])
+                         | (|s1_drain_quad[2*g +: 2])
+                         | (|s2_busy[2*g +: 2])
+                         | (|bk_busy[8*g +: 8]);
+
+    assign group_request[g] = cg_force
+                            | group_need[g]
+                            | (req_valid & (req_seg[SEG_BITS-1 -: 2] == 2'(g)))
+                            | (refill_take & (refill_beats[2:1] == 2'(g)))
+                            | (dr_valid & (dr_quad[2:1] == 2'(g)));
+
+    always_ff @(posedge clk) begin
+      group_enable[g] <= group_request[g];
+    end
 
     clock_gate u_group_gate (
       .clk         (clk),
@@ -310,6 +322,13 @@ module update_crossbar #(
       .test_enable (scan_en),
       .gated_clk   (bank_group_clk[g])
     );
+
+    // Check that no group work waits on a closed gate
+    always_ff @(posedge clk) begin
+      if (leaf_rst_n === 1'b1) begin
+        group_covers_work: assert (group_enable[g] | ~group_need[g]);
+      end
+    end
   end
 
   // Follow the block's last update to its write-back in cycle 5

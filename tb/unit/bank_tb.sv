@@ -28,6 +28,7 @@ module bank_tb;
 
   // Design under test
   logic                 place_valid;
+  logic                 place_soon;
   logic [23:0]          place_x;
   logic [23:0]          place_y;
   logic                 place_ready;
@@ -111,6 +112,7 @@ module bank_tb;
     .cg_force         (cg_force),
     .scan_en          (scan_en),
     .place_valid      (place_valid),
+    .place_soon       (place_soon),
     .place_x          (place_x),
     .place_y          (place_y),
     .place_ready      (place_ready),
@@ -374,6 +376,9 @@ module bank_tb;
       $fatal(1);
     end
   end
+
+  // Flag a placement a cycle before it is offered
+  assign place_soon = place_tile < tiles;
 
   // Offer placements in order
   always @(posedge clk) begin

@@ -139,6 +139,7 @@ module tile_row_buffer_tb;
       .rst_n        (dist_rst_n),
       .cg_force     (cg_force),
       .scan_en      (1'b0),
+      .tile_active  (tile_active),
       .lane_advance (lane_advance),
       .lb_valid     (lb_valid),
       .lb_a         (lb_a[16*i +: 16]),
