@@ -1,10 +1,15 @@
 Runs
 ====
 
+One row for each run that decided something. The records beside this table give
+the failing paths, the diagnosis and the fix. Slack is at SS with the long-life
+derates, scan flops, clock gates and uncertainty; hold is at FF.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Record
      - Stage reached
      - WNS (ps)
      - TNS (ps)
@@ -12,3 +17,66 @@ Runs
      - Overflow
      - DRC
      - Area (um2)
+   * - Synthesis, LANES 8
+     - synth_lanes.rst
+     - synthesis
+     - +3 (estimate)
+     - 0
+     - not judged
+     -
+     -
+     - 124,969 cells
+   * - Synthesis, LANES 4
+     - synth_lanes.rst
+     - synthesis
+     - +1 (estimate)
+     - 0
+     - not judged
+     -
+     -
+     - 104,252 cells
+   * - Placement, scan_en timed at core_clk
+     - floorplan_place.rst
+     - placement
+     - -293.2
+     - -1,271,107
+     - -15.1
+     -
+     -
+     - L 96,411
+   * - Placement, saturation path in one cycle
+     - floorplan_place.rst
+     - placement
+     - -179.3
+     - -179.3
+     - -25.5
+     -
+     -
+     - L 96,411
+   * - Placement at density 0.60
+     - floorplan_place.rst
+     - placement
+     - -60.8
+     - -4,340
+     - -18.5
+     -
+     -
+     - L 96,411
+   * - Placement, 104,252 cells
+     - floorplan_place.rst
+     - placement
+     - -40.5
+     - -45.2
+     - not read
+     -
+     -
+     - L 96,711
+   * - Clock tree, 104,252 cells
+     - floorplan_place.rst
+     - clock tree
+     - -138.2
+     - -22,749
+     - met after 13,511 buffers
+     -
+     -
+     - L 96,711
