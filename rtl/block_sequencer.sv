@@ -32,7 +32,7 @@ module block_sequencer (
   output logic        refill_took,
   output logic        refill_moved,
   output logic        refill_restarted,
-  input  logic        refill_tvalid,
+  input  logic        refill_take,
   output logic        refill_tready,
 
   // Drain read requests and progress from the crossbar
@@ -72,8 +72,8 @@ module block_sequencer (
 
   // Refill pointer
   logic [10:0] refill_block;
-  logic        refill_take;
   logic        refill_advance;
+  logic [10:0] refill_committed;
   logic [2:0]  slots_used;
 
   // Drain requests
@@ -145,7 +145,6 @@ module block_sequencer (
   end
 
   // Count refill beats, then move to the next block once its slot is free
-  assign refill_take = refill_tvalid & refill_tready;
   assign refill_advance = tile_active & refill_beats[9] & (refill_block != last_block) & ~slots_used[2];
   assign refill_seq = refill_block[2:0];
 
@@ -173,13 +172,20 @@ module block_sequencer (
     refill_took <= edge_enable & leaf_rst_n & ~place_take & ~refill_advance & refill_take;
   end
 
+  // Offer refill ready while the block's last beat is not yet committed
+  // A beat taken on the port now is counted two edges later, so ready counts
+  // the beat in the port register and its own current value as one more beat.
+  // When the outside stalls near the block's end, ready drops for a cycle and
+  // rises again for the last beat.
+  assign refill_committed = {1'b0, refill_beats} + 11'(refill_take) + 11'(refill_tready);
+
   always_ff @(posedge gclk) begin
     if (!port_rst_n) begin
       refill_tready <= 1'b0;
     end else if (place_take | refill_advance) begin
       refill_tready <= 1'b1;
-    end else if (refill_take & (refill_beats == 10'd511)) begin
-      refill_tready <= 1'b0;
+    end else begin
+      refill_tready <= tile_active & (refill_committed < 11'd512);
     end
   end
 

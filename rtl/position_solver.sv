@@ -54,6 +54,7 @@ module position_solver (
   logic clock_enable;
   logic waiting;
   logic emit_done;
+  logic pos_taken;
   logic take_left;
   logic take_top;
 
@@ -130,9 +131,10 @@ module position_solver (
   // Gate the clock while waiting on a stream
   // The enable is registered, so it predicts the next cycle. An offset comes
   // only while the correlator's fit runs, and the record leaves the emit state
-  // once both valid flops are clear or taken in this cycle.
-  assign waiting = (state == S_LEFT) | (state == S_TOP) | ((state == S_EMIT) & (pos_valid | place_valid));
-  assign emit_done = (state == S_EMIT) & (~pos_valid | pos_ready) & (~place_valid | place_ready);
+  // once both valid flops are clear or taken in this cycle. The port's ready
+  // only reaches flops, so a record taken on the port is seen one cycle later.
+  assign waiting = (state == S_LEFT) | (state == S_TOP) | ((state == S_EMIT) & (pos_valid | place_valid | pos_taken));
+  assign emit_done = (state == S_EMIT) & ~pos_valid & (~place_valid | place_ready);
 
   always_ff @(posedge clk) begin
     clock_enable <= cg_force
@@ -500,12 +502,16 @@ module position_solver (
     end
   end
 
-  // Count the emitted placements
+  // Count the emitted placements a cycle after the port takes them
   always_ff @(posedge clk) begin
     if (!rst_leaf_n) begin
+      pos_taken <= 1'b0;
       place_count <= 16'd0;
-    end else if (pos_valid && pos_ready) begin
-      place_count <= place_count + 16'd1;
+    end else begin
+      pos_taken <= pos_valid & pos_ready;
+      if (pos_taken) begin
+        place_count <= place_count + 16'd1;
+      end
     end
   end
 

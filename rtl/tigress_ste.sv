@@ -116,6 +116,7 @@ module tigress_ste #(
   logic [2:0]   refill_seq;
   logic [9:0]   refill_beats;
   logic         refill_took;
+  logic         refill_take;
   logic         refill_moved;
   logic         refill_restarted;
   logic         dr_valid;
@@ -306,6 +307,7 @@ module tigress_ste #(
     .refill_tdata     (refill_tdata),
     .refill_tvalid    (refill_tvalid),
     .refill_tready    (refill_tready),
+    .refill_take      (refill_take),
     .dr_valid         (dr_valid),
     .dr_quad          (dr_quad),
     .dr_addr          (dr_addr),
@@ -380,7 +382,7 @@ module tigress_ste #(
     .refill_took      (refill_took),
     .refill_moved     (refill_moved),
     .refill_restarted (refill_restarted),
-    .refill_tvalid    (refill_tvalid),
+    .refill_take      (refill_take),
     .refill_tready    (refill_tready),
     .dr_valid         (dr_valid),
     .dr_quad          (dr_quad),

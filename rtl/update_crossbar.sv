@@ -27,6 +27,7 @@ module update_crossbar #(
   input  logic [255:0]          refill_tdata,
   input  logic                  refill_tvalid,
   input  logic                  refill_tready,
+  output logic                  refill_take,
 
   // Drain read requests
   input  logic                  dr_valid,
@@ -97,7 +98,9 @@ module update_crossbar #(
   logic [7:0]           s1_lane_addr;
   logic [WORDS*64-1:0]  s1_lane_words;
   logic                 s1_last;
-  logic                 refill_take;
+  logic                 refill_port_valid;
+  logic                 refill_port_ready;
+  logic [255:0]         refill_port_data;
   logic [7:0]           s1_refill_quad;
   logic [7:0]           s1_refill_addr;
   logic [255:0]         s1_refill_words;
@@ -210,8 +213,25 @@ module update_crossbar #(
     req_words <= head_words;
   end
 
+  // Register the refill port
+  // The port pins go straight to flops, so the refill pointer counts a beat
+  // one cycle after it was accepted on the port.
+  always_ff @(posedge clk) begin
+    refill_port_valid <= refill_tvalid;
+    refill_port_data <= refill_tdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      refill_port_ready <= 1'b0;
+    end else begin
+      refill_port_ready <= refill_tready;
+    end
+  end
+
+  assign refill_take = refill_port_valid & refill_port_ready;
+
   // Load stage 1 with lane words, refill words and drain reads
-  assign refill_take = refill_tvalid & refill_tready;
 
   always_ff @(posedge clk) begin
     if (!leaf_rst_n) begin
@@ -235,7 +255,7 @@ module update_crossbar #(
     s1_lane_addr <= req_addr;
     s1_lane_words <= req_words;
     s1_refill_addr <= {refill_seq[1:0], refill_beats[8:3]};
-    s1_refill_words <= refill_tdata;
+    s1_refill_words <= refill_port_data;
     s1_drain_addr <= dr_addr;
   end
 

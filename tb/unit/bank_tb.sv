@@ -48,6 +48,7 @@ module bank_tb;
   logic [255:0]         refill_tdata;
   logic                 refill_tvalid;
   logic                 refill_tready;
+  logic                 refill_take;
   logic                 dr_valid;
   logic [2:0]           dr_quad;
   logic [7:0]           dr_addr;
@@ -130,7 +131,7 @@ module bank_tb;
     .refill_took      (refill_took),
     .refill_moved     (refill_moved),
     .refill_restarted (refill_restarted),
-    .refill_tvalid    (refill_tvalid),
+    .refill_take      (refill_take),
     .refill_tready    (refill_tready),
     .dr_valid         (dr_valid),
     .dr_quad          (dr_quad),
@@ -167,6 +168,7 @@ module bank_tb;
     .refill_tdata     (refill_tdata),
     .refill_tvalid    (refill_tvalid),
     .refill_tready    (refill_tready),
+    .refill_take      (refill_take),
     .dr_valid         (dr_valid),
     .dr_quad          (dr_quad),
     .dr_addr          (dr_addr),
