@@ -31,6 +31,9 @@ EDGE = 2.0
 CHANNEL = 10.0
 PAIR_GAP = 4.0
 HALO = 2.0
+# Gap between stacked memories: the first pin sits 0.048 um above a memory's
+# edge, and wide M4 needs 0.072 um to the obstruction of the memory below
+STACK_GAP = 2 * MACRO_Y_GRID
 CORE_MARGIN_X = 0.540
 CORE_MARGIN_Y = 0.540
 
@@ -158,8 +161,8 @@ def main():
         right = left + span - bank_w
         for stack, x, orient in (("left", left, "MY"), ("right", right, "R0")):
             for row in range(2):
-                bank_slots.append((x, bank_y0 + row * bank_h, orient))
-    bank_top = bank_y0 + 2 * bank_h
+                bank_slots.append((x, bank_y0 + row * (bank_h + STACK_GAP), orient))
+    bank_top = bank_y0 + 2 * bank_h + STACK_GAP
     bank_channels = [(bank_x0 + pair * (span + PAIR_GAP) + bank_w,
                       bank_x0 + pair * (span + PAIR_GAP) + span - bank_w) for pair in range(8)]
 
@@ -167,14 +170,14 @@ def main():
     tall_w, tall_h = sizes[TALL]
     tall_span = pair_span(tall_w)
     tall_x0 = snap_up(EDGE, MACRO_X_GRID)
-    tall_y0 = snap_down(die_h - EDGE - 2 * tall_h, MACRO_Y_GRID)
+    tall_y0 = snap_down(die_h - EDGE - 2 * tall_h - STACK_GAP, MACRO_Y_GRID)
     tall_slots = {}
     for pair in range(4):
         left = tall_x0 + pair * (tall_span + PAIR_GAP)
         right = left + tall_span - tall_w
         for stack, x, orient in (("left", left, "MY"), ("right", right, "R0")):
             for row in range(2):
-                tall_slots[(pair, stack, row)] = (x, tall_y0 + row * tall_h, orient)
+                tall_slots[(pair, stack, row)] = (x, tall_y0 + row * (tall_h + STACK_GAP), orient)
     tall_east = tall_x0 + 4 * tall_span + 3 * PAIR_GAP
 
     # Check the arrays against the outline
