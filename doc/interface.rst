@@ -2,8 +2,12 @@ Tigress-STE interface
 =====================
 
 Tigress-STE is one flat block, ``tigress_ste``, with two clocks, four streams, an
-AXI4-Lite register port and a scan port. Every input goes straight to a flop and
-every output comes straight from one. All streams use the AXI4-Stream rule: a
+AXI4-Lite register port and a scan port. Every input goes straight to a flop, at
+most through the one gate that forms a load enable or a reset (ASAP7 flops have
+neither), and every output comes straight from a flop. Two exceptions remain:
+``drain_tready`` selects the next drain word, because the AXI4-Stream rule makes
+the data change on the edge after a transfer, and the AXI4-Lite valid inputs
+pass an AND and a select before their flops. All streams use the AXI4-Stream rule: a
 beat is transferred in a cycle in which both valid and ready are high, valid
 never waits for ready, and a valid beat holds its data until it is taken.
 

@@ -185,8 +185,9 @@ its slot.
      - Write-back
      - The result register drives the SRAM write
 
-Refill words take the same path length: accepted on the port in cycle 0, two
-register stages, and the bank's refill register from cycle 3. A drain read is
+Refill words take the same path length. A refill beat is first registered at the
+port, then taken and counted by the refill pointer in cycle 0, carried through two
+register stages, and held in the bank's refill register from cycle 3. A drain read is
 requested by the block sequencer and reaches the bank's drain register three
 cycles later. Each bank grants one operation a cycle at its arbitrate stage, in
 this order:
