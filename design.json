@@ -64,6 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=3",
+      "+test=refill_slow +seed=4",
       "+test=corner",
       "+test=overlap",
       "+test=correlate",

@@ -535,12 +535,48 @@ module tigress_ste_tb;
   int refill_beat = 0;
   int refill_slot = -1;
 
+  // Throttled refill: idle cycles, back-to-back bursts and holds until the lanes wait
+  bit refill_slow = 1'b0;
+  int refill_idle = 0;
+  int refill_burst = 0;
+  bit refill_catchup = 1'b0;
+  int catchup_need = 0;
+  int catchup_waited = 0;
+  int tile_stall_run = 0;
+  int slow_pauses = 0;
+  int slow_catchups = 0;
+  int slow_timeouts = 0;
+  int slow_bursts = 0;
+  int refill_behind = 0;
+
+  // Choose the spacing after an accepted refill beat
+  function automatic void refill_slow_next();
+    int choice;
+    choice = $urandom_range(999);
+    if (choice < 4) begin
+      refill_idle = $urandom_range(500, 50);
+      slow_pauses++;
+    end else if (choice < 30) begin
+      refill_catchup = 1'b1;
+      catchup_need = $urandom_range(40, 4);
+      catchup_waited = 0;
+    end else if (choice < 36) begin
+      refill_burst = $urandom_range(48, 8);
+      slow_bursts++;
+    end else begin
+      refill_idle = $urandom_range(7, 2);
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     bit hold;
+    bit offer;
     logic [255:0] data;
     int row;
     int word;
     hold = refill_tvalid;
+    if (tile_tvalid && !tile_tready) tile_stall_run++;
+    else tile_stall_run = 0;
     if (refill_clear) begin
       hold = 1'b0;
       refill_block = 0;
@@ -551,6 +587,11 @@ module tigress_ste_tb;
     end else if (refill_tvalid && refill_tready) begin
       hold = 1'b0;
       refill_taken++;
+      if (tile_stall_run >= 2) refill_behind++;
+      if (refill_slow) begin
+        if (refill_burst > 0) refill_burst--;
+        if (refill_burst == 0) refill_slow_next();
+      end
       for (int k = 0; k < 4; k++) begin
         refill_sent[(refill_block & 3) * 2048 + (refill_beat >> 3) * 32 + 4 * (refill_beat & 7) + k] = refill_tdata[64 * k +: 64];
       end
@@ -567,7 +608,28 @@ module tigress_ste_tb;
       end
     end
     if (!hold) begin
-      if (refill_enable && refill_block < refill_limit && !(refill_gap > 0 && $urandom_range(99) < refill_gap)) begin
+      // Release a hold once the tile stream has stalled long enough, so the lanes wait at the refill pointer
+      offer = 1'b1;
+      if (refill_slow) begin
+        offer = 1'b0;
+        if (refill_catchup) begin
+          catchup_waited++;
+          if (tile_stall_run >= catchup_need || catchup_waited > 400) begin
+            if (tile_stall_run >= catchup_need) slow_catchups++;
+            else slow_timeouts++;
+            refill_catchup = 1'b0;
+            refill_burst = $urandom_range(6, 1);
+            offer = 1'b1;
+          end
+        end else if (refill_burst > 0) begin
+          offer = 1'b1;
+        end else if (refill_idle > 0) begin
+          refill_idle--;
+        end else begin
+          offer = 1'b1;
+        end
+      end
+      if (offer && refill_enable && refill_block < refill_limit && !(refill_gap > 0 && $urandom_range(99) < refill_gap)) begin
         row = refill_beat >> 3;
         for (int k = 0; k < 4; k++) begin
           word = 4 * (refill_beat & 7) + k;
@@ -1176,6 +1238,53 @@ module tigress_ste_tb;
     wait_records(2);
     next_record = solve_record(0, 1, 24'd0, 24'd0, 24'(px), 24'(py), 2, 3, 1792, 1792, px, py, 16);
     expect_record_word(1, next_record);
+  endtask
+
+  // Refill as the bottleneck at a fractional placement over the first block rows
+  // Lane beats wait at the refill pointer, and after a hold the first lane beat
+  // issues in the cycle after its refill beat, so its update takes the refill
+  // word by forwarding. Every drained word is checked.
+  task automatic test_refill_slow();
+    int px;
+    int py;
+    int gain;
+    int blocks;
+    int rows;
+    longint start_cycle;
+    rows = 2;
+    void'($value$plusargs("rows=%d", rows));
+    watchdog_cycles = 900000;
+    px = 300 * 64 + 37;
+    py = 150 * 64 + 19;
+    gain = 241;
+    t_id = 11;
+    refill_salt = seed + 23;
+    refill_slow = 1'b1;
+    load_vectors();
+    reset_all();
+    read_capability();
+    program_placement(px, py, gain);
+    release_core();
+    setup_tile(px, py, gain, 1 << 20);
+    blocks = blocks_for_rows(rows);
+    limit_refill(blocks);
+    start_blocks();
+    push_item(ITEM_PAIR, 2);
+    push_item(ITEM_PAIR, 3);
+    wait_records(1);
+    expect_record(0, px, py, 0, 0, 1'b1);
+    start_cycle = cycle;
+    push_item(ITEM_WINDOWS, blocks);
+    wait_drained(blocks);
+    expect_no_saturation();
+    $display("refill_slow: %0d blocks in %0d cycles, %0d refill beats taken with the tile stream stalled",
+             blocks, cycle - start_cycle, refill_behind);
+    $display("refill_slow: %0d holds released by stalled lanes, %0d by time-out, %0d pauses, %0d bursts, tile waits %0d",
+             slow_catchups, slow_timeouts, slow_pauses, slow_bursts, tile_waits);
+
+    // The run must have made the lanes wait for refill
+    if (slow_catchups < 5 * blocks) fail($sformatf("only %0d holds ended with stalled lanes", slow_catchups));
+    if (refill_behind < 160 * blocks) fail($sformatf("only %0d refill beats taken behind stalled lanes", refill_behind));
   endtask
 
   // Half-pixel placement in both axes, window corners against the reference model
@@ -1837,6 +1946,7 @@ module tigress_ste_tb;
     case (test_name)
       "workload": test_workload();
       "gaps": test_gaps();
+      "refill_slow": test_refill_slow();
       "corner": test_corner();
       "overlap": test_overlap();
       "correlate": test_correlate();
