@@ -34,6 +34,11 @@ read_liberty {*}$kit_macro_libs
 set barred [lsearch -all -inline -not $kit_dont_use ICG*]
 set_dont_use [concat $barred {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}]
 
+# Bar the kit's full and half adders
+# FAx1 took 129 ps of a routed bank accumulate path that missed by 167 ps; adders
+# built from plain gates are faster at this period.
+set_dont_use {FAx1* HAxp5*}
+
 # Read the wires of the process
 read_lef $kit_tech_lef
 read_lef {*}$kit_cell_lefs {*}$kit_macro_lefs
@@ -58,6 +63,15 @@ read_sdc -read_dir $kit -read_dir /opt/signoff [dict get $settings sdc]
 # Sign-off counts port budgets from the mean clock arrival, so the depth of the tree cancels at
 # the ports; without this the estimate charges it to every port path.
 set_clock_latency 0 [all_clocks]
+
+# Keep margin for what synthesis does not see
+# The scan flops swapped in after the floorplan need about 40 ps more setup than
+# DFFHQN, and the clock tree's derated latency costs about 25 ps on unshared
+# branches; synthesis builds every path for that much less time.
+set setup_margin 65
+foreach clock [all_clocks] {
+  set_clock_uncertainty -setup [expr {20 + $setup_margin}] $clock
+}
 
 # Keep every instantiated clock gate, also one that is always enabled
 set gates [get_cells -hierarchical -quiet *u_icg]
