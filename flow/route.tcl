@@ -1,22 +1,32 @@
 # Routing stage
 source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $route_threads
+set route_checks [file join $layout_dir route_checks.rpt]
+file delete -force $route_checks
 
 open_stage cts
 set ::clock_tree_built 1
-read_constraints
+puts "route: reading the constraints"
+tee -file [file join $layout_dir route_sdc.log] {read_constraints}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
-# Global route, then repair on its wires
-global_route -congestion_report_file [file join $layout_dir route_congestion.rpt] -allow_congestion
+# Global route without overflow
+global_route -congestion_report_file [file join $layout_dir route_congestion.rpt]
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+puts "Timing at global route, before hold repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair hold on the global routes. Setup and design-rule repair stay with the
+# clock tree stage, because their buffers here overfill the memory channels.
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -start_incremental -allow_congestion
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -congestion_report_file [file join $layout_dir route_congestion_incremental.rpt]
 puts "Timing at global route"
 estimate_parasitics -global_routing
 report_timing_summary
@@ -28,10 +38,26 @@ filler_placement $fill_cells
 global_connect
 
 # Detailed route on M1 to M7
-detailed_route -output_drc [file join $layout_dir route_drc.rpt] -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
-  -droute_time_limit $route_time_limit
+set route_drc [file join $layout_dir route_drc.rpt]
+file delete -force $route_drc
+detailed_route -output_drc $route_drc -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+  -droute_time_limit $route_time_limit -verbose 1
 
 # ASAP7 has no antenna rules and no diode cell, so this only confirms a clean check.
 check_antennas
 
 save_stage route
+
+# Reports for the layout gate, on extracted wires. Extraction drops the
+# router's patches, so it comes after the database is written.
+# A short stops the extraction; the router's count then fails the gate, and
+# the timing comes from the global routes.
+if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
+  puts "route: extraction failed ($message), timing on global-route estimates"
+  estimate_parasitics -global_routing
+}
+puts "Timing after detailed route"
+report_timing_summary
+report_clock_skew -setup
+report_clock_skew -hold
+write_route_checks $route_checks [file join $layout_dir route_sdc.log] $route_drc

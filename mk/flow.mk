@@ -14,7 +14,8 @@ inputs_route = $(LAYOUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_COMMON)
 inputs_final = $(LAYOUT_DIR)/route.odb flow/finish.tcl $(LAYOUT_COMMON)
 inputs_gds = $(LAYOUT_DIR)/final.def scripts/merge_gds.py $(CELL_GDS) $(KLAYOUT_TECH) $(LAYOUT_COMMON)
 
-.PHONY: floorplan place cts route gds layout check-floorplan check-floorplan-bad layout-picture FORCE
+.PHONY: floorplan place cts route gds layout check-floorplan check-floorplan-bad check-layout check-layout-bad \
+  layout-picture FORCE
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
@@ -76,6 +77,21 @@ check-floorplan-bad: $(LAYOUT_DIR)/place.def
 	$(LAYOUT_PYTHON) tests/cases/rotated_macro.py --def $(LAYOUT_DIR)/place.def --out $(LAYOUT_DIR)/bad_rotated.def
 	@if $(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/bad_rotated.def --lefs $(LAYOUT_LEFS); then \
 	  echo "check_floorplan passed a rotated memory"; exit 1; else echo "check_floorplan failed the rotated memory, as it must"; fi
+
+# Gate of the route stage on its report; the route itself is not a prerequisite
+check-layout:
+	$(LAYOUT_PYTHON) scripts/check_layout.py --report $(LAYOUT_DIR)/route_checks.rpt --pending signoff/pending
+
+# The gate must pass a clean report, fail a faulty one, and take a miss only where the pending list names it
+LAYOUT_CASES = tests/cases/check_layout
+check-layout-bad:
+	$(LAYOUT_PYTHON) scripts/check_layout.py --report $(LAYOUT_CASES)/clean.rpt --pending $(LAYOUT_CASES)/pending
+	$(LAYOUT_PYTHON) scripts/check_layout.py --report $(LAYOUT_CASES)/setup_miss.rpt --pending $(LAYOUT_CASES)/pending
+	@if $(LAYOUT_PYTHON) scripts/check_layout.py --report $(LAYOUT_CASES)/bad.rpt --pending $(LAYOUT_CASES)/pending; then \
+	  echo "check_layout passed a faulty report"; exit 1; else echo "check_layout failed the faulty report, as it must"; fi
+	@if $(LAYOUT_PYTHON) scripts/check_layout.py --report $(LAYOUT_CASES)/setup_miss.rpt --pending /dev/null; then \
+	  echo "check_layout passed a setup miss that no pending row names"; exit 1; \
+	else echo "check_layout failed the setup miss without a pending row, as it must"; fi
 
 layout-picture:
 	for stage in floorplan place final; do \
