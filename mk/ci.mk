@@ -1,0 +1,23 @@
+# Continuous integration: the test command of the README
+
+CI_DIR = $(BUILD)/ci
+CI_SIGNOFF = signoff run signoff/tigress_ste.toml
+
+.PHONY: ci ci-bench ci-early ci-layout
+
+# Run every check of a landing
+ci: CHECK_DEF = $(BUILD)/layout/route.def
+ci: ci-bench ci-layout ci-early check-floorplan check-floorplan-bad check-longlife check-slvt equiv-layout
+	@echo "ci: PASS"
+
+# Run the testbench and the mutants under the sign-off command
+ci-bench:
+	$(CI_SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/bench
+
+# Lay out the full design through detailed routing
+ci-layout: synth
+	$(MAKE) route
+
+# Hold the placed design to its constraints in both modes
+ci-early: ci-layout
+	$(CI_SIGNOFF) --early $(BUILD)/layout/place.def -j $(THREADS) --out $(CI_DIR)/early

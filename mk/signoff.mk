@@ -1,0 +1,10 @@
+# Sign-off: a clean rebuild to GDS, the sign-off command and the own checks
+
+.PHONY: signoff signoff-run
+
+# Rebuild the level from its sources and judge it
+signoff: synth gds
+	$(MAKE) signoff-run checks equiv CHECK_DEF=$(BUILD)/layout/final.def
+
+signoff-run:
+	signoff run signoff/tigress_ste.toml -j 4 --out $(BUILD)/signoff/tigress_ste
