@@ -23,10 +23,11 @@ check_placement -verbose
 # Write the layout before extraction, which drops the router's patches
 save_stage final
 
-# Report on extracted wires
+# Report on extracted wires, which the timer takes through the SPEF
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $layout_dir final.spef]
+read_spef [file join $layout_dir final.spef]
 report_timing_summary
 report_clock_skew -setup
 report_clock_skew -hold
-report_power
+report_power -corner ss

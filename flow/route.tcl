@@ -14,6 +14,9 @@ foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# Keep the ports clear of the supply straps' ends
+clear_pins_of_supply $pin_supply_clearance
+
 # Global route without overflow
 global_route -congestion_report_file [file join $layout_dir route_congestion.rpt]
 estimate_parasitics -global_routing
@@ -43,18 +46,30 @@ file delete -force $route_drc
 detailed_route -output_drc $route_drc -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
   -droute_time_limit $route_time_limit -verbose 1
 
+# A route that ends with a few markers is taken up again from its wires, which
+# mostly closes it
+for {set call 1} {$call <= $route_extra_calls && [route_violations $route_drc] != 0} {incr call} {
+  puts "route: [route_violations $route_drc] router violations left, detailed route again"
+  detailed_route -output_drc $route_drc -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+    -droute_time_limit $route_extra_time_limit -verbose 1
+}
+
 # ASAP7 has no antenna rules and no diode cell, so this only confirms a clean check.
 check_antennas
 
 save_stage route
 
-# Reports for the layout gate, on extracted wires. Extraction drops the
-# router's patches, so it comes after the database is written.
-# A short stops the extraction; the router's count then fails the gate, and
-# the timing comes from the global routes.
+# Reports for the layout gate, on extracted wires, which the timer takes
+# through the SPEF. Extraction drops the router's patches, so it comes after
+# the database is written. A short stops it; the router's count then fails the
+# gate, and the timing comes from the global routes.
+set route_spef [file join $layout_dir route.spef]
 if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
   puts "route: extraction failed ($message), timing on global-route estimates"
   estimate_parasitics -global_routing
+} else {
+  write_spef $route_spef
+  read_spef $route_spef
 }
 puts "Timing after detailed route"
 report_timing_summary

@@ -53,8 +53,13 @@ set route_threads 8
 # Global routing counts every track. At 0.15 the tracks over the west memory
 # array (M6 alone crosses the macros) overflowed by 2 at the spectra columns.
 set routing_adjustments {M2-M7 0.0}
-# Seconds after which the detailed route stops and leaves its violations
-set route_time_limit 2400
+# Seconds after which a detailed route call stops and leaves its violations.
+# The first call took 6 min on 120,000 cells with 8 threads, a further one 1.5 min.
+set route_time_limit 1200
+set route_extra_calls 2
+set route_extra_time_limit 300
+# Least room between a port and a supply wire on its layer (um)
+set pin_supply_clearance 0.1
 # Hold margin in ps, the unit of the libraries
 set hold_margin 10.0
 set setup_margin 0.0
@@ -133,6 +138,112 @@ proc save_stage {name} {
   write_db [file join $layout_dir $name.odb]
   write_def [file join $layout_dir $name.def]
   puts "stage $name saved"
+}
+
+# Move block pins whose layer carries a supply wire within a spacing of the
+# pin, one track at a time along the pin's edge, until the wire is clear. A
+# strap that ends beside a pin leaves no legal way onto it.
+proc clear_pins_of_supply {clearance {tries 24}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($clearance * $dbu)}]
+
+  # Supply shapes by layer, in buckets of 5 um along x
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set boxes [$wire getViaBoxes]
+        } else {
+          set boxes [list $wire]
+        }
+        foreach box $boxes {
+          set layer [[$box getTechLayer] getName]
+          for {set bucket [expr {[$box xMin] / 5000}]} {$bucket <= [$box xMax] / 5000} {incr bucket} {
+            dict lappend shapes $layer,$bucket [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""]
+          }
+        }
+      }
+    }
+  }
+
+  # Other ports count too, at the layer's spacing, so that a moved pin keeps
+  # clear of its neighbours
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        for {set bucket [expr {[$box xMin] / 5000}]} {$bucket <= [$box xMax] / 5000} {incr bucket} {
+          dict lappend shapes $layer,$bucket [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+        }
+      }
+    }
+  }
+
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set name [$layer getName]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set pitch [$layer getPitch]
+        # A pin is longer across its edge than along it
+        set along_x [expr {($x1 - $x0) < ($y1 - $y0)}]
+        set found 0
+        for {set try 0} {$try <= $tries} {incr try} {
+          set shift [expr {(($try + 1) / 2) * $pitch * (($try % 2) ? 1 : -1)}]
+          set dx [expr {$along_x ? $shift : 0}]
+          set dy [expr {$along_x ? 0 : $shift}]
+          set clash 0
+          for {set bucket [expr {($x0 + $dx - $gap) / 5000}]} {$bucket <= ($x1 + $dx + $gap) / 5000 && !$clash} {incr bucket} {
+            if {![dict exists $shapes $name,$bucket]} continue
+            foreach shape [dict get $shapes $name,$bucket] {
+              lassign $shape sx0 sy0 sx1 sy1 owner
+              if {$owner eq [$bterm getName]} continue
+              set room [expr {$owner eq "" ? $gap : [$layer getSpacing]}]
+              if {$sx0 < $x1 + $dx + $room && $x0 + $dx - $room < $sx1 && $sy0 < $y1 + $dy + $room && $y0 + $dy - $room < $sy1} {
+                set clash 1
+                break
+              }
+            }
+          }
+          if {!$clash} {
+            set found 1
+            break
+          }
+        }
+        if {!$found} {
+          puts "clear_pins_of_supply: no clear place for [$bterm getName] on $name"
+        } elseif {$try > 0} {
+          set x [expr {($x0 + $x1) / 2.0 / $dbu + $dx / double($dbu)}]
+          set y [expr {($y0 + $y1) / 2.0 / $dbu + $dy / double($dbu)}]
+          place_pin -pin_name [$bterm getName] -layer $name -location [list $x $y] \
+            -pin_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+          puts [format "clear_pins_of_supply: moved %s by %.3f um" [$bterm getName] [expr {$shift / double($dbu)}]]
+          incr moved
+        }
+      }
+    }
+  }
+  puts "clear_pins_of_supply: moved $moved pins"
+}
+
+# Markers in a report of the detailed router; unknown without the report
+proc route_violations {report} {
+  if {![file isfile $report]} {
+    return unknown
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
 }
 
 # Layout gate report of a routed stage: one "key value" line each, read by
@@ -277,14 +388,7 @@ proc write_route_checks {path sdc_log drc_report} {
     }
   }
   puts $out "unrouted_nets $unrouted"
-  if {[file isfile $drc_report]} {
-    set handle [open $drc_report]
-    set markers [regexp -all -line {^violation type:} [read $handle]]
-    close $handle
-    puts $out "router_violations $markers"
-  } else {
-    puts $out "router_violations unknown"
-  }
+  puts $out "router_violations [route_violations $drc_report]"
   puts $out "end"
   close $out
   file rename -force $path.new $path

@@ -98,8 +98,10 @@ Hold margin
 
 The libraries give time in ps, and the flow's hold margin of 0.010 was meant as
 10 ps, so the repairs kept 0.01 ps in hand. On the 111,115-cell netlist the
-routed hold slack at FF then came out at -1.4 ps on a scan input
-(``u_phase_correlator.tile_scaled_im[1]``). The margin is now 10.0.
+hold slack at FF after the detailed route (on global-route estimates) then came
+out at -1.4 ps on a scan input (``u_phase_correlator.tile_scaled_im[1]``). The
+margin is now 10.0, and the route of the 120,044-cell netlist ended at +3.9 ps
+at FF on extracted wires.
 
 Not checked here
 ----------------

@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
 # Layout gate of the route stage
-"""Judges the figures that the route stage writes (route_checks.rpt).
-
-The gate fails on an unconstrained endpoint, a constraint that matched nothing,
-a placement fault or an illegal macro, an unconnected supply pin, an unrouted
-net, a router violation or negative slack at either corner, unless the sign-off pending list has a row for that item. A missing section or figure, or a line
-that cannot be read, is a failure too.
-"""
+"""Judges the figures of the route stage against the pending list of sign-off."""
 
 import argparse
 import sys
