@@ -482,6 +482,17 @@ SRAM inputs is repaired with delay buffers in the channels. Skew over all
 core_clk sinks, flops and SRAMs, stays within 60 ps at every corner, and the
 cfg_clk tree is balanced against core_clk at the register block.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that registers the refill port and the
+position-stream ready (8775027). Later changes go through an ECO: a script on the
+frozen database, with any RTL or test change as a patch that the build applies to
+a copy. On the frozen netlist (120,044 cells after synthesis) the floorplan
+script gives, at 62% utilization, a bounding rectangle of 426.168 x 284.040 um
+(121,049 um2), a notch of 170.424 x 127.656 um (21,756 um2) and an L of
+99,293 um2.
+
 Scan
 ----
 

@@ -12,7 +12,7 @@ ci: tools-check ci-bench ci-layout check-layout check-layout-bad ci-early check-
 
 # Run the testbench and the mutants under the sign-off command
 ci-bench:
-	$(CI_SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/bench
+	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_DIR)/bench
 
 # Lay out the full design through detailed routing
 ci-layout: synth
