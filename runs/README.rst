@@ -80,3 +80,21 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      -
      -
      - L 96,711
+   * - Route and GDS, 120,044 cells (frozen RTL)
+     - route_detailed.rst
+     - GDS
+     - -40.4
+     - -1,104.6
+     - +3.9
+     - 0
+     - 0
+     - 69,710 cells, L 99,293
+   * - First whole sign-off run on that layout
+     - signoff_first.rst
+     - sign-off
+     - -33.5
+     - -648.2
+     - met
+     - 0
+     - see record
+     - L 99,293

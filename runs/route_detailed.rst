@@ -160,6 +160,12 @@ worst setup end is ``u_update_crossbar.drain_tdata[210]``, fed from the drain
 register of ``g_bank[7]`` across the die, whose clock arrives 58 ps before the
 launching register's (15 ps of it shared).
 
+The flow's own run (``make route`` and ``make check-layout`` in
+``build/layout``, on the same netlist and the committed scripts) took 21 min
+from the floorplan to the gate's report and gave the same figures: the first
+detailed route call left 3 violations after 7 min, the second cleared them in
+1 min 54 s, and the gate passed with the setup miss named in the pending list.
+
 Not checked here
 ----------------
 

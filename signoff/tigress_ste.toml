@@ -38,3 +38,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the floorplan, and scan_en is low in functional operation"
+
+# Ports that the interface defines but the function does not need
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface document specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]", "refill_tlast"]
+reason = "registers sit at word addresses and hold at most 24 bits, and the refill beat count alone delimits blocks, as the interface document specifies"
