@@ -188,11 +188,16 @@ layout are from the latest routed database and change with it.
      - Placed; channel density and legalization displacement are not recorded yet.
    * - 5
      - ``make check-skew`` over every core_clk sink, hold at FF in the route stage
-     - Open: 99.7 ps of skew at SS on the first clock tree, and hold -1.4 ps at FF
-       on the first routed layout (signoff/pending).
+     - Pass on the layout of the frozen netlist: 47.8 ps of skew at SS and
+       29.0 ps at FF with the final parasitics, and hold met at FF in the first
+       whole sign-off run. The first clock tree, with RVT clock buffers, had
+       99.7 ps.
    * - 6
-     - Early check in both modes on the placed design
-     - Pass: sdc, constrained and exceptions in func and shift.
+     - Early check in both modes on the placed design; the first whole sign-off
+       run in func and shift
+     - Pass: sdc, constrained and exceptions in both modes. In the whole run,
+       setup and hold in shift mode, with scan_en as a timed input, passed at
+       every corner; shift shares func's slew misses (signoff/pending).
    * - 7, S4, S6
      - Bench runs reset_core, reset_cfg and reset_both; ``make check-xcheck``
      - Pass. The bench starts from zeroed registers; random starts run only in
