@@ -4,7 +4,7 @@ First whole sign-off run
 This was the first ``signoff run signoff/tigress_ste.toml`` over every group, in
 both modes, on the routed layout of the frozen 120,044-cell netlist (the final
 DEF and GDS of ``make gds``, copied into ``build/layout``). It ran with four
-cores and took over an hour. The lines below are copied from its log.
+cores. The lines below are copied from its log.
 
 Result by group
 ---------------
@@ -57,6 +57,16 @@ unread (address bits 1:0, write data 31:24, the top write strobe and
 ``refill_tlast``). The interface document specifies all of them, so the
 configuration now lists them under ``[[allow]]`` with that reason; the next run
 shows whether the names match.
+
+Not finished
+------------
+
+The DRC, IR drop, routing, antenna, clock, gate-level simulation and mutant
+checks, and the rest that come after them, were still running after 70 minutes
+and were stopped, so this run has no verdict. The DRC works in 250 windows; 21
+had finished, and their reports hold markers of the via enclosure and spacing
+rules (V5.M6.AUX.2 most often), which were not compared with a stock block's
+yet. A run of ``--only drc`` on its own, with more cores, comes next.
 
 Next
 ----
