@@ -28,6 +28,8 @@ Result by group
    PASS  coverage     3 of 3 items passed, 1925 s
    PASS  rtl          7 of 7 items passed, 2328 s
    PASS  power        4 of 4 items passed, 3204 s
+   PASS  macros       15 of 15 items passed, 4251 s
+   FAIL  ir           1 of 2 items passed, 4253 s
 
 Misses
 ------
@@ -52,6 +54,13 @@ rules after routing. The ports have no buffers yet::
 
    fail port_buffers: 47 ports meet logic with no buffer or pad between
 
+Static IR drop on VDD is over its 2% limit::
+
+   fail drop/VDD: 2.8204 % (at most 2), 19.7 mV at rebuffer46496 (409.482, 156.33)
+
+The worst point is the east end of the lane band, just below the notch, farthest
+from the M9 pin shapes that feed it. VSS passed.
+
 The structure check found the AXI4-Lite response outputs constant and 14 inputs
 unread (address bits 1:0, write data 31:24, the top write strobe and
 ``refill_tlast``). The interface document specifies all of them, so the
@@ -61,9 +70,9 @@ shows whether the names match.
 Not finished
 ------------
 
-The DRC, IR drop, routing, antenna, clock, gate-level simulation and mutant
-checks, and the rest that come after them, were still running after 70 minutes
-and were stopped, so this run has no verdict. The DRC works in 250 windows; 21
+The DRC, routing, antenna, clock, gate-level simulation and mutant checks, and
+the rest that come after them, were still running when the run was stopped, so
+this run has no verdict. The DRC works in 250 windows; 21
 had finished, and their reports hold markers of the via enclosure and spacing
 rules (V5.M6.AUX.2 most often), which were not compared with a stock block's
 yet. A run of ``--only drc`` on its own, with more cores, comes next.
@@ -76,3 +85,4 @@ Next
 * Repair design rules after the detailed route, on the enable nets of the clock
   gates first.
 * Buffer the ports in the flow.
+* Add M8 and M9 straps or supply pins over the east end of the lane band.
