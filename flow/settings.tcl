@@ -25,8 +25,10 @@ set macro_halo 2.0
 # Power grid
 # The core straps stop closer to the macros than the rows, so that the last rail gets vias.
 set pdn_macro_halo 1.0
-set strap_pitch_m8 21.6
-set strap_pitch_m9 21.6
+# M7 to M9 straps every 10.8 um: at 21.6 um the M6 straps carried an east-end
+# memory's current 20 um to the next M7 landing, and static drop reached 2.6%
+set strap_pitch_m8 10.8
+set strap_pitch_m9 10.8
 set strap_width_top 1.6
 
 # Placement

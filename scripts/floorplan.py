@@ -34,6 +34,8 @@ HALO = 2.0
 # Gap between stacked memories: the first pin sits 0.048 um above a memory's
 # edge, and wide M4 needs 0.072 um to the obstruction of the memory below
 STACK_GAP = 2 * MACRO_Y_GRID
+# A rail closer than this to the notch's lower edge gets no strap vias (um)
+RAIL_CLEARANCE = 0.100
 CORE_MARGIN_X = 0.540
 CORE_MARGIN_Y = 0.540
 
@@ -283,10 +285,14 @@ foreach layer [[ord::get_db_tech] getLayers] {{
     [expr {{round($die_w * $dbu)}}] [expr {{round($die_h * $dbu)}}]
 }}
 
-# Cut the rows at the notch
+# Cut the rows at the notch. The supply straps stop short of the notch's
+# blockage, and so miss a rail that runs within RAIL_CLEARANCE of its lower
+# edge; the row under such a rail is cut too, or its cells hang on a rail fed
+# only from the west.
+set rail_clearance {RAIL_CLEARANCE:.3f}
 foreach row [$block getRows] {{
   set box [$row getBBox]
-  if {{[$box yMax] <= round($notch_y * $dbu) || [$box xMax] <= round($notch_x * $dbu)}} continue
+  if {{[$box yMax] <= round(($notch_y - $rail_clearance) * $dbu) || [$box xMax] <= round($notch_x * $dbu)}} continue
   set site [$row getSite]
   set origin [$row getOrigin]
   set step [$row getSpacing]
