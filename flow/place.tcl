@@ -10,6 +10,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [lindex 
 global_placement -density $place_density -timing_driven -virtual_cts -skip_io
 estimate_parasitics -placement
 
+# A buffer on each data port, so that a port meets one cell and no logic; the
+# repairs keep these buffers. Clock ports get their trees instead.
+buffer_ports -inputs -outputs
+
 # Buffer long and heavy nets, scan_en among them
 repair_design
 set enable_loads [llength [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]]
