@@ -11,15 +11,17 @@ inputs_floorplan = $(NETLIST) scripts/floorplan.py flow/floorplan.tcl flow/pdn.t
 inputs_place = $(LAYOUT_DIR)/floorplan.odb flow/place.tcl scripts/scan_stitch.tcl $(LAYOUT_COMMON)
 inputs_cts = $(LAYOUT_DIR)/place.odb flow/cts.tcl scripts/clock_trunk.tcl $(LAYOUT_COMMON)
 inputs_route = $(LAYOUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_COMMON)
-inputs_final = $(LAYOUT_DIR)/route.odb flow/finish.tcl $(LAYOUT_COMMON)
+inputs_eco = $(LAYOUT_DIR)/route.odb flow/eco.tcl $(LAYOUT_COMMON)
+inputs_final = $(LAYOUT_DIR)/eco.odb flow/finish.tcl $(LAYOUT_COMMON)
 inputs_gds = $(LAYOUT_DIR)/final.def scripts/merge_gds.py $(CELL_GDS) $(KLAYOUT_TECH) $(LAYOUT_COMMON)
 
-.PHONY: floorplan place cts route gds layout check-floorplan check-floorplan-bad check-layout check-layout-bad \
+.PHONY: floorplan place cts route eco gds layout check-floorplan check-floorplan-bad check-layout check-layout-bad \
   layout-picture FORCE
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
 gds: $(LAYOUT_DIR)/final.gds
 layout: gds check-floorplan layout-picture
 
@@ -33,7 +35,8 @@ $(LAYOUT_DIR)/%.inputs: FORCE
 $(LAYOUT_DIR)/place.inputs: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/cts.inputs: $(LAYOUT_DIR)/place.odb
 $(LAYOUT_DIR)/route.inputs: $(LAYOUT_DIR)/cts.odb
-$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/eco.inputs: $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/eco.odb
 $(LAYOUT_DIR)/gds.inputs: $(LAYOUT_DIR)/final.def
 
 # The DEF comes with each stage's database
@@ -41,6 +44,7 @@ $(LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.odb ;
 $(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/place.odb ;
 $(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.odb ;
 $(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.odb ;
+$(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.odb ;
 
 # Run one stage script; on failure show the end of its log
 layout_stage = $(call pnr_run,flow/$(1).tcl,$(LAYOUT_DIR)/$(1).log) || { tail -25 $(LAYOUT_DIR)/$(1).log; exit 1; }
@@ -58,6 +62,9 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.inputs
 
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.inputs
 	$(call layout_stage,route)
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
+	$(call layout_stage,eco)
 
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.inputs
 	$(call layout_stage,finish)
@@ -78,9 +85,9 @@ check-floorplan-bad: $(LAYOUT_DIR)/place.def
 	@if $(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/bad_rotated.def --lefs $(LAYOUT_LEFS); then \
 	  echo "check_floorplan passed a rotated memory"; exit 1; else echo "check_floorplan failed the rotated memory, as it must"; fi
 
-# Gate of the route stage on its report; the route itself is not a prerequisite
+# Gate of the routed layout on the ECO stage's report; the layout itself is not a prerequisite
 check-layout:
-	$(LAYOUT_PYTHON) scripts/check_layout.py --report $(LAYOUT_DIR)/route_checks.rpt --pending signoff/pending
+	$(LAYOUT_PYTHON) scripts/check_layout.py --report $(LAYOUT_DIR)/eco_checks.rpt --pending signoff/pending
 
 # The gate must pass a clean report, fail a faulty one, and take a miss only where the pending list names it
 LAYOUT_CASES = tests/cases/check_layout

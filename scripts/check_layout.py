@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Layout gate of the route stage
-"""Judges the figures of the route stage against the pending list of sign-off."""
+# Layout gate of the routed layout
+"""Judges the figures of the routed layout (route or ECO stage) against the pending list of sign-off."""
 
 import argparse
 import sys
@@ -97,7 +97,7 @@ def read_pending(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--report", required=True, help="route_checks.rpt of the route stage")
+    parser.add_argument("--report", required=True, help="gate report of a routed stage (eco_checks.rpt)")
     parser.add_argument("--pending", default="signoff/pending", help="sign-off pending list")
     args = parser.parse_args()
 
