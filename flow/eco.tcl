@@ -20,9 +20,21 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 puts "eco: timing before the repair"
 report_timing_summary
 
+# Speed before area: at the tool's default price (1 % of the period for about
+# 2.7 % of area) the rounds left RVT gates on the drain paths that missed
+set_opt_config -area_per_period 20
+
 # New buffers need room in the rows
 remove_fillers
+
+# Slew first, on the extracted wires: inside the rounds the repair sees the
+# working estimates, which missed two thirds of the pins over their limits
+repair_design -slew_margin $eco_slew_margin
+detailed_placement
+
+# Rounds of repair; the first routes the nets that the slew repair changed
 repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -design_args [list -slew_margin $eco_slew_margin] \
   -extract_args [list -ext_model_file $extraction_rules] \
   -route_args [list -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
     -droute_time_limit $eco_route_time_limit]

@@ -60,9 +60,10 @@ set routing_adjustments {M2-M7 0.0}
 set route_time_limit 1200
 set route_extra_calls 2
 set route_extra_time_limit 300
-# ECO on the routed database: rounds of repair, the slack each aims to keep in
-# hand (ps), and the seconds that all its detailed route calls may take together
-set eco_rounds 3
+# ECO on the routed database: rounds of repair, the share of the slew limits
+# (percent) and the slack (ps) to keep in hand, and the seconds that all its detailed route calls may take together
+set eco_rounds 8
+set eco_slew_margin 10
 set eco_setup_margin 10.0
 set eco_hold_margin 5.0
 set eco_route_time_limit 1800
