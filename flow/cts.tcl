@@ -14,11 +14,11 @@ create_ndr -name clock_trunk -width "[lindex $trunk_layers 0]:[lindex $trunk_lay
 # are not balanced against each other, so the plain tree is the default.
 if {$use_region_trunk} {
   set leaf_nets [clock_trunk core_clk $trunk_buffer]
-  clock_tree_synthesis -clk_nets [clock_gated_nets] -buf_list $cts_buffers -apply_ndr none -max_skew $cts_max_skew
-  clock_tree_synthesis -clk_nets [concat $leaf_nets cfg_clk] -buf_list $cts_buffers \
-    -root_buf $cts_root_buffer -apply_ndr none -max_skew $cts_max_skew
+  pnr_clock_tree $cts_max_skew -clk_nets [clock_gated_nets] -buf_list $cts_buffers -apply_ndr none
+  pnr_clock_tree $cts_max_skew -clk_nets [concat $leaf_nets cfg_clk] -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer -apply_ndr none
 } else {
-  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none -max_skew $cts_max_skew
+  pnr_clock_tree $cts_max_skew -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none
 }
 clock_trunk_rule clock_trunk
 

@@ -16,13 +16,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [lindex 
 set extraction_rules [file join $platform_dir rcx_patterns.rules]
 
 # Timing on the routed wires before the repair
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+pnr_extract_for_timing $extraction_rules
 puts "eco: timing before the repair"
 report_timing_summary
 
 # Speed before area: at the tool's default price (1 % of the period for about
 # 2.7 % of area) the rounds left RVT gates on the drain paths that missed
-set_opt_config -area_per_period 20
+pnr_area_per_period 20
 
 # New buffers need room in the rows
 remove_fillers
@@ -33,11 +33,8 @@ repair_design -slew_margin $eco_slew_margin
 detailed_placement
 
 # Rounds of repair; the first routes the nets that the slew repair changed
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -design_args [list -slew_margin $eco_slew_margin] \
-  -extract_args [list -ext_model_file $extraction_rules] \
-  -route_args [list -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
-    -droute_time_limit $eco_route_time_limit]
+pnr_repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction_rules \
+  $max_routing_layer $eco_route_time_limit
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -45,7 +42,7 @@ check_placement -verbose
 # The router's markers on the whole layout after the last round
 set eco_drc [file join $layout_dir eco_drc.rpt]
 file delete -force $eco_drc
-drt::check_drc -output_file $eco_drc
+pnr_check_drc $eco_drc
 check_antennas
 
 save_stage eco

@@ -30,4 +30,4 @@ read_spef [file join $layout_dir final.spef]
 report_timing_summary
 report_clock_skew -setup
 report_clock_skew -hold
-report_power -corner ss
+pnr_report_power ss

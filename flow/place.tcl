@@ -7,7 +7,7 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 
 # Global placement
-global_placement -density $place_density -timing_driven -virtual_cts -skip_io
+pnr_global_placement -density $place_density -timing_driven -skip_io
 estimate_parasitics -placement
 
 # A buffer on each data port, so that a port meets one cell and no logic; the

@@ -43,15 +43,15 @@ global_connect
 # Detailed route on M1 to M7
 set route_drc [file join $layout_dir route_drc.rpt]
 file delete -force $route_drc
-detailed_route -output_drc $route_drc -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
-  -droute_time_limit $route_time_limit -verbose 1
+pnr_detailed_route $route_time_limit -output_drc $route_drc -bottom_routing_layer M1 \
+  -top_routing_layer $max_routing_layer -verbose 1
 
 # A route that ends with a few markers is taken up again from its wires, which
 # mostly closes it
 for {set call 1} {$call <= $route_extra_calls && [route_violations $route_drc] != 0} {incr call} {
   puts "route: [route_violations $route_drc] router violations left, detailed route again"
-  detailed_route -output_drc $route_drc -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
-    -droute_time_limit $route_extra_time_limit -verbose 1
+  pnr_detailed_route $route_extra_time_limit -output_drc $route_drc -bottom_routing_layer M1 \
+    -top_routing_layer $max_routing_layer -verbose 1
 }
 
 # ASAP7 has no antenna rules and no diode cell, so this only confirms a clean check.

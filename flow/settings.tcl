@@ -11,6 +11,9 @@ set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : [file joi
 set top tigress_ste
 file mkdir $layout_dir
 
+# The place-and-route tool's own commands and options
+source [file join $repo_dir tools pnr_hooks.tcl]
+
 # Kit lists derived at build time
 source [file join $longlife_dir kit.tcl]
 set vts {RVT LVT SLVT}
@@ -124,7 +127,7 @@ proc open_stage {name} {
   read_libs
   read_db [file join $layout_dir $name.odb]
   # Repair every end that can meet, not only the worst
-  set_opt_config -close_reachable 1
+  pnr_open_options
 }
 
 # Worst paths at each corner, and the totals

@@ -3,7 +3,7 @@ include flow/config.mk
 export LAYOUT_DIR NETLIST LONGLIFE_DIR FLOW_SDC
 
 LAYOUT_LEFS = $(LONGLIFE_DIR)/lefs
-LAYOUT_COMMON = flow/config.mk flow/settings.tcl mk/flow.mk tools/tools.mk $(LONGLIFE_DIR)/kit.tcl \
+LAYOUT_COMMON = flow/config.mk flow/settings.tcl tools/pnr_hooks.tcl mk/flow.mk tools/tools.mk $(LONGLIFE_DIR)/kit.tcl \
   $(LONGLIFE_DIR)/longlife.tcl $(LAYOUT_LEFS) $(FLOW_SDC)
 
 # Inputs of each stage; a stage restarts from the previous stage's database
