@@ -188,20 +188,22 @@ layout are from the latest routed database and change with it.
      - Placed; channel density and legalization displacement are not recorded yet.
    * - 5
      - ``make check-skew`` over every core_clk sink, hold at FF in the route stage
-     - Pass on the layout of the frozen netlist: 47.8 ps of skew at SS and
-       29.0 ps at FF with the final parasitics, and hold met at FF in the first
-       whole sign-off run. The first clock tree, with RVT clock buffers, had
-       99.7 ps.
+     - Pass on the layout of the frozen netlist with the ECO stage: 52.1 ps of
+       skew at SS, 42.4 ps at TT and 40.7 ps at FF over all 27,945 sinks, the 48
+       memories among them, with the final parasitics; hold met at FF in the
+       second whole sign-off run (worst +4.1 ps). The first clock tree, with RVT
+       clock buffers, had 99.7 ps.
    * - 6
      - Early check in both modes on the placed design; the first whole sign-off
        run in func and shift
-     - Pass: sdc, constrained and exceptions in both modes. In the whole run,
-       setup and hold in shift mode, with scan_en as a timed input, passed at
-       every corner; shift shares func's slew misses (signoff/pending).
+     - Pass: sdc, constrained and exceptions in both modes. In the second whole
+       run, setup (+1,609.6 ps at SS) and hold in shift mode, with scan_en as a
+       timed input, passed at every corner, and slew passed in both modes.
    * - 7, S4, S6
      - Bench runs reset_core, reset_cfg and reset_both; ``make check-xcheck``
-     - Pass. The bench starts from zeroed registers; random starts run only in
-       the sign-off command's gate-level check, which has not run yet.
+     - Pass. The bench starts from zeroed registers; the sign-off command's
+       gate-level check ran the bench from three random starts and from all ones
+       on both netlists and passed (20 of 20, second whole sign-off run).
    * - 8, S2
      - Reference model (highest combined weight 226 in the overlap at F = 287)
        and bench run overlap
@@ -219,4 +221,6 @@ layout are from the latest routed database and change with it.
      - Pass.
    * - S5
      - Early check of the SDC with the source latency on cfg_clk
-     - Pass; routed timing with the skew is not signed off yet.
+     - Hold with the source latency met in both modes at every corner in the
+       second whole sign-off run (worst +4.1 ps at FF); setup still misses at SS
+       (signoff/pending).
