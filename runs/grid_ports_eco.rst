@@ -155,3 +155,48 @@ Own checks on this layout (``make checks CHECK_SPEF=build/layout/final.spef``):
 * SLVT: 15,466 of 191,320 standard cells, 8.1% (at most 32%);
 * scan flush: 32 chains, 28,137 flops, pass;
 * four-state reset check and the long-life set-up in both SDCs: pass.
+
+Trial: the drain handshake amid the drain data
+----------------------------------------------
+
+Both whole-run and flow misses are led by drain_tready, whose pin the floorplan
+put at the east end of the south edge's drain pins (x = 406.5 um) while the
+registers that it enables spread over the 190 um of the drain data pins. A
+trial in build/ (not committed) gave scripts/floorplan.py a pin order with the
+first half of drain_tdata, then drain_tvalid, drain_tready and drain_tlast,
+then the second half, and ran the same flow from the floorplan through the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, as committed (ps)
+     - Setup WNS, trial (ps)
+     - Setup TNS, as committed (ps)
+     - Setup TNS, trial (ps)
+   * - Placement
+     - -1.8
+     - +1.5
+     - -1.8
+     - 0
+   * - Clock tree
+     - -66.4
+     - -49.2
+     - -8,372.1
+     - -130.5
+   * - Route, extracted
+     - -45.3
+     - -18.6
+     - -2,357.1
+     - -182.6
+   * - ECO, extracted
+     - -15.2
+     - -18.0
+     - -1,097.0
+     - -40.4
+
+Hold at FF after the ECO was +7.9 ps, and 2 pins stayed over their limits in the
+flow's view. The worst end of the trial is pos_ready into
+u_position_solver.pos_taken (-18.0 ps), a port on the notch's west edge. The
+pin order is the next change to the floorplan; it was not taken into this
+layout, since the whole sign-off run on it could not be repeated in the time.
