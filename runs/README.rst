@@ -98,3 +98,48 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - see record
      - L 99,293
+   * - ECO trial on that routed layout (three rounds)
+     - grid_ports_eco.rst
+     - ECO
+     - -0.8
+     - -0.8
+     - +10.0
+     -
+     - 0
+     - L 99,293
+   * - New grid, port buffers, route
+     - grid_ports_eco.rst
+     - route
+     - -45.3
+     - -2,357.1
+     - +3.2
+     - 0
+     - 0
+     - L 99,293
+   * - Same, ECO stage with eight rounds, and GDS
+     - grid_ports_eco.rst
+     - GDS
+     - -15.2
+     - -1,097.0
+     - +4.2
+     - 0
+     - 0
+     - 69,980 um2 of cells, L 99,293
+   * - Second whole sign-off run on that layout
+     - signoff_second.rst
+     - sign-off
+     - -19.8
+     - -1,141
+     - +4.1
+     - 0
+     - V0.M1.AUX.3: 4
+     - L 99,293
+   * - Trial: drain handshake pins amid the drain data
+     - grid_ports_eco.rst
+     - ECO
+     - -18.0
+     - -40.4
+     - +7.9
+     -
+     -
+     - L 99,293
