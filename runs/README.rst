@@ -105,7 +105,7 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - -0.8
      - +10.0
      -
-     - 0
+     - not read
      - L 99,293
    * - New grid, port buffers, route
      - grid_ports_eco.rst
