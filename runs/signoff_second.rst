@@ -96,7 +96,11 @@ DRC beyond the rules that stock blocks break::
      (30.64, 105.70) in tigress_ste and 1 more; stock blocks have none
 
 Each marker is on a V0 cut inside a kit cell (three OAI21x1, one OR2x2), where
-the router widens the cell's M1 pin as it enters. The deck ran on 250 of the
+the router widens the cell's M1 pin as it enters. In the GDS, at (205.17,
+114.88) the cell's V0 spans x = 205.161 to 205.179 um, while the router's M1 and
+its two V1 cuts on that pin sit at 205.164 to 205.182 um, 3 nm east, with 7 nm
+patches on the west side: the M1 over the cut is 25 nm wide, against the 18 nm
+of the V0. The second marker, at (221.69, 201.56), has the same shapes. The deck ran on 250 of the
 die's 1,247 windows; 189,802 markers lie in 18 rules that stock blocks break too
 and are not judged.
 
