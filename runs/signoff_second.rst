@@ -106,3 +106,21 @@ and are not judged.
 
 The record check had no runs/signoff.csv to compare with; a run with
 ``--record`` writes it.
+
+Run with the pending rows brought up to date
+--------------------------------------------
+
+The same run again, ``signoff run signoff/tigress_ste.toml -j 10 --record``, on
+the same layout after the three rows had been removed and the DRC row added
+(commit af411b5; the design and the layout unchanged), took 86 min of wall time
+and ended::
+
+   PASS  electrical   13 of 13 items passed, 1418 s
+   OPEN  slack        35 of 36 items passed, 1439 s
+   PASS  ir           2 of 2 items passed, 3495 s
+   OPEN  drc          3 of 4 items passed, 4511 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN tigress_ste (not signed off): 26 passed; open: drc, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+All other groups passed as in the run above, with the same figures. The sign-off
+command wrote runs/signoff.csv; later runs compare their main figures with it.
