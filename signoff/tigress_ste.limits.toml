@@ -109,3 +109,16 @@ macro_mw.fakeram7_128x64 = 1.5
 figure = "tile_cycles_8_lanes"
 value = "bench_tile_cycles * bench_lanes / 8"
 max = 600000
+
+# outline frozen at RTL freeze: 426.168 x 284.040 um bounding rectangle of the L
+[[goal]]
+figure = "die_area_um2"
+max = 121049
+
+[[goal]]
+figure = "die_width_um"
+max = 426.17
+
+[[goal]]
+figure = "die_height_um"
+max = 284.05
