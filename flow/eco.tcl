@@ -34,7 +34,7 @@ detailed_placement
 
 # Rounds of repair; the first routes the nets that the slew repair changed
 pnr_repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction_rules \
-  $max_routing_layer $eco_route_time_limit
+  $min_routing_layer $max_routing_layer $eco_route_time_limit
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

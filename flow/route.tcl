@@ -40,17 +40,19 @@ report_clock_skew -hold
 filler_placement $fill_cells
 global_connect
 
-# Detailed route on M1 to M7
+# Detailed route on the global routes' layers. Where it also drew on M1, it laid
+# M1 on its tracks, 3 nm off the cells' pin centres, and widened pins over their
+# V0 cuts, which the kit's rule V0.M1.AUX.3 forbids.
 set route_drc [file join $layout_dir route_drc.rpt]
 file delete -force $route_drc
-pnr_detailed_route $route_time_limit -output_drc $route_drc -bottom_routing_layer M1 \
+pnr_detailed_route $route_time_limit -output_drc $route_drc -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
 
 # A route that ends with a few markers is taken up again from its wires, which
 # mostly closes it
 for {set call 1} {$call <= $route_extra_calls && [route_violations $route_drc] != 0} {incr call} {
   puts "route: [route_violations $route_drc] router violations left, detailed route again"
-  pnr_detailed_route $route_extra_time_limit -output_drc $route_drc -bottom_routing_layer M1 \
+  pnr_detailed_route $route_extra_time_limit -output_drc $route_drc -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
 }
 
