@@ -363,7 +363,12 @@ proc scan_port_names {{chains}} {{
 spread_pins [port_names tile_*] M4 vertical 0.0 1 {{{{{west_foot[0]:.3f} {west_foot[1]:.3f}}}}}
 
 # Refill and drain on the south edge under the bank channels
-spread_pins [port_names refill_* drain_*] M5 horizontal 0.0 1 {{{segment_list(south_segments)}}}
+# The drain handshake sits amid the drain data, whose registers it enables
+set drain_data [port_names drain_tdata*]
+set drain_half [expr {{[llength $drain_data] / 2}}]
+set south_ports [concat [port_names refill_*] [lrange $drain_data 0 [expr {{$drain_half - 1}}]] \
+  [port_names drain_tvalid drain_tready drain_tlast] [lrange $drain_data $drain_half end]]
+spread_pins $south_ports M5 horizontal 0.0 1 {{{segment_list(south_segments)}}}
 
 # Clocks and resets at the notch's inner corner
 spread_pins [port_names core_clk cfg_clk] M4 vertical $notch_x -1 [list [list [expr {{$notch_y + 1.0}}] [expr {{$notch_y + 3.0}}]]]
