@@ -10,6 +10,11 @@ set_wire_rc -clock -layer M5
 create_ndr -name clock_trunk -width "[lindex $trunk_layers 0]:[lindex $trunk_layers end] *2" \
   -spacing "[lindex $trunk_layers 0]:[lindex $trunk_layers end] *2"
 
+# Clock gates at the centre of their registers, held there while the tree is built
+clock_gates_to_centroids $clock_gate_cell
+detailed_placement
+clock_gates_lock
+
 # Tree, optionally below trunk buffers at the region centres. The region trees
 # are not balanced against each other, so the plain tree is the default.
 if {$use_region_trunk} {

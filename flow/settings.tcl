@@ -39,10 +39,12 @@ set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSI
 set scan_chains 32
 
 # Clock tree
-# LVT clock buffers: every ps of insertion costs the derate spread on paths
-# that share little of the tree, such as those from ports
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
+# SLVT clock buffers: every ps of insertion costs the derate spread on paths
+# that share little of the tree, such as those from ports. The clock gates get
+# the strongest size, since each drives a tree of 150 to 5,400 registers.
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_cell ICGx8DC_ASAP7_75t_R
 set cts_max_skew 50
 set use_region_trunk 0
 set balance_buffer BUFx4_ASAP7_75t_R

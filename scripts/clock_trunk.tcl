@@ -148,6 +148,46 @@ proc clock_trunk {port buffer} {
   return $region_nets
 }
 
+# Move every clock gate to the centroid of the registers behind it and give it
+# the given cell. Placement leaves a gate near its enable logic, up to 90 um
+# from its registers, and the tree builder then runs every branch out and back.
+proc clock_gates_to_centroids {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [clock_point $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {!$count} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst swapMaster $master
+    puts [format "clock_gates_to_centroids: %s to (%.1f %.1f) from (%.1f %.1f), %d registers" [$inst getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] $count]
+  }
+}
+
+# Lock the clock gates where they stand
+proc clock_gates_lock {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
 # Nets behind the clock gates
 proc clock_gated_nets {} {
   set nets {}
