@@ -1,0 +1,37 @@
+# A second hold buffer that drives nothing: the count must fail
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN hold_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 40000 20000 ) ;
+COMPONENTS 5 ;
+    - clkbuf_0_core_clk BUFx4_ASAP7_75t_L + PLACED ( 5000 5130 ) N ;
+    - u_a.first$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 8000 5130 ) N ;
+    - u_a.second$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 12000 5130 ) N ;
+    - hold1 BUFx2_ASAP7_75t_R + PLACED ( 10000 5130 ) N ;
+    - hold2 BUFx2_ASAP7_75t_R + PLACED ( 14000 5130 ) N ;
+END COMPONENTS
+PINS 3 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 0 5130 ) N ;
+    - cfg_clk + NET cfg_clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 0 10260 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 0 15390 ) N ;
+END PINS
+NETS 6 ;
+    - core_clk ( PIN core_clk ) ( clkbuf_0_core_clk A ) + USE CLOCK ;
+    - clkbuf_net ( clkbuf_0_core_clk Y ) ( u_a.first$_DFF_P_ CLK ) ( u_a.second$_DFF_P_ CLK ) + USE CLOCK ;
+    - scan_en ( PIN scan_en ) ( u_a.first$_DFF_P_ SE ) ( u_a.second$_DFF_P_ SE ) + USE SIGNAL ;
+    - first_q ( u_a.first$_DFF_P_ QN ) ( hold1 A ) + USE SIGNAL ;
+    - held_q ( hold1 Y ) ( u_a.second$_DFF_P_ D ) + USE SIGNAL ;
+    - second_q ( u_a.second$_DFF_P_ QN ) ( u_a.first$_DFF_P_ D ) ( hold2 A ) + USE SIGNAL ;
+END NETS
+END DESIGN
