@@ -377,8 +377,8 @@ spread_pins [port_names core_rst_n cfg_rst_n] M5 horizontal $notch_y -1 [list [l
 # Position stream, registers and interrupt on the notch's west edge
 spread_pins [port_names pos_* axil_* irq] M4 vertical $notch_x -1 [list [list [expr {{$notch_y + 5.0}}] [expr {{$die_h - 2.0}}]]]
 
-# Scan on the notch's south edge
-spread_pins [scan_port_names 32] M5 horizontal $notch_y -1 [list [list [expr {{$notch_x + 5.0}}] [expr {{$die_w - 2.0}}]]]
+# Scan on the notch's south edge next to the corner, where every chain starts and ends
+spread_pins [scan_port_names 32] M5 horizontal $notch_y -1 [list [list [expr {{$notch_x + 5.0}}] [expr {{$notch_x + 45.0}}]]]
 """
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(tcl)

@@ -1,10 +1,11 @@
 # Scan chain stitch
 #
 # Runs after global placement. Chain 31 holds the cfg_clk flops. The core_clk
-# flops are split into the band south of the notch and the part of the L west of
-# it, so that no chain crosses the notch, and each part is cut into vertical
-# strips of equal flop count, one chain a strip. A chain snakes through its strip
-# in bands and starts at the end nearer its scan_in port.
+# flops are cut into wedges of equal flop count around the notch's inner
+# corner, where the scan ports sit, so that no chain crosses the notch and both
+# ends of every chain lie near the corner. A chain runs out through one half of
+# its wedge and back through the other, in bands of equal distance from the
+# corner.
 
 # Trace a clock pin back to its port through clock gates, buffers and inverters
 proc scan_clock_port {iterm} {
@@ -65,48 +66,63 @@ proc scan_snake {flops band} {
   return $ordered
 }
 
-# Order a strip out and back: down its west half and up its east half when its
-# near end is at the top, the other way round when it is at the bottom, so that
-# both ends of the chain lie at the near end
-proc scan_loop {flops band near_top} {
-  set xs {}
-  foreach inst $flops {
-    lappend xs [lindex [scan_center $inst] 0]
+# Angle of a flop around the corner, in degrees from east, counterclockwise.
+# The L covers 90 (north, along the notch's west edge) to 360 (east, under the
+# notch); a cell that placement left over the notch counts at the nearer end.
+proc scan_angle {inst corner_x corner_y} {
+  lassign [scan_center $inst] x y
+  set angle [expr {atan2($y - $corner_y, $x - $corner_x) * 180.0 / acos(-1)}]
+  if {$angle < 0} {
+    set angle [expr {$angle + 360.0}]
   }
-  set median [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-  set west {}
-  set east {}
-  foreach inst $flops x $xs {
-    if {$x < $median} {
-      lappend west $inst
-    } else {
-      lappend east $inst
-    }
+  if {$angle < 90.0} {
+    set angle [expr {$angle < 45.0 ? 360.0 : 90.0}]
   }
-  if {$near_top} {
-    return [concat [scan_snake $west [expr {-$band}]] [scan_snake $east $band]]
-  }
-  return [concat [scan_snake $west $band] [scan_snake $east [expr {-$band}]]]
+  return $angle
 }
 
-# Cut flops into strips of equal count by x
-proc scan_strips {flops count} {
+# Order one half of a wedge in bands of distance from the corner, snaking by
+# angle, outwards or inwards
+proc scan_bands {flops corner_x corner_y band outwards} {
   set keyed {}
   foreach inst $flops {
-    lappend keyed [list [lindex [scan_center $inst] 0] $inst]
+    lassign [scan_center $inst] x y
+    set reach [expr {abs($x - $corner_x) + abs($y - $corner_y)}]
+    set row [expr {$reach / $band}]
+    set angle [scan_angle $inst $corner_x $corner_y]
+    set along [expr {($row % 2) ? -$angle : $angle}]
+    lappend keyed [list [expr {$outwards ? $row : -$row}] $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Cut flops into wedges of equal count by angle; each wedge is ordered out
+# through its first half and back through its second
+proc scan_wedges {flops count corner_x corner_y band} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [scan_angle $inst $corner_x $corner_y] $inst]
   }
   set sorted {}
-  foreach item [lsort -integer -index 0 $keyed] {
+  foreach item [lsort -real -index 0 $keyed] {
     lappend sorted [lindex $item 1]
   }
-  set strips {}
+  set wedges {}
   set total [llength $sorted]
-  for {set strip 0} {$strip < $count} {incr strip} {
-    set first [expr {$strip * $total / $count}]
-    set last [expr {($strip + 1) * $total / $count - 1}]
-    lappend strips [lrange $sorted $first $last]
+  for {set wedge 0} {$wedge < $count} {incr wedge} {
+    set first [expr {$wedge * $total / $count}]
+    set last [expr {($wedge + 1) * $total / $count - 1}]
+    set members [lrange $sorted $first $last]
+    set half [expr {[llength $members] / 2}]
+    lappend wedges [concat \
+      [scan_bands [lrange $members 0 [expr {$half - 1}]] $corner_x $corner_y $band 1] \
+      [scan_bands [lrange $members $half end] $corner_x $corner_y $band 0]]
   }
-  return $strips
+  return $wedges
 }
 
 proc scan_net_of {block iterm name} {
@@ -188,44 +204,31 @@ proc scan_stitch {chains core_clock config_clock} {
   set notch_x [$notch xMin]
   set notch_y [$notch yMin]
 
-  # Sort the scan flops by clock and part of the L
-  set north {}
-  set south {}
+  # Sort the scan flops by clock
+  set core {}
   set config {}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set port [scan_clock_port [$inst findITerm CLK]]
-    lassign [scan_center $inst] x y
     if {$port eq $config_clock} {
       lappend config $inst
     } elseif {$port eq $core_clock} {
-      # Global placement may leave a cell over the notch; it lands south of it
-      if {$y < $notch_y || $x >= $notch_x} {
-        lappend south $inst
-      } else {
-        lappend north $inst
-      }
+      lappend core $inst
     } else {
       error "scan_stitch: [$inst getName] is clocked from '$port'"
     }
   }
-  set core_total [expr {[llength $north] + [llength $south]}]
   set core_chains [expr {$chains - 1}]
-  set north_chains [expr {max(1, min($core_chains - 1, round(double($core_chains) * [llength $north] / $core_total)))}]
-  set south_chains [expr {$core_chains - $north_chains}]
-  puts "scan_stitch: [llength $south] flops south of the notch in $south_chains chains, [llength $north] west of it in $north_chains, [llength $config] cfg_clk flops"
+  puts "scan_stitch: [llength $core] core_clk flops in $core_chains chains, [llength $config] cfg_clk flops"
 
-  # Order each strip, then give the strips farthest from the notch's corner the
-  # free scan ports nearest to them first
+  # Order each wedge, then give the wedges the free scan ports nearest to their
+  # ends, the wedges with the farthest ends first
   set band [expr {round(5.0 * $dbu)}]
   set loops {}
-  foreach part [list $south $north] count [list $south_chains $north_chains] near_top {1 0} {
-    foreach strip [scan_strips $part $count] {
-      set ordered [scan_loop $strip $band $near_top]
-      lassign [scan_center [lindex $ordered 0]] x y
-      set reach [expr {abs($x - $notch_x) + abs($y - $notch_y)}]
-      lappend loops [list $reach $x $y $ordered]
-    }
+  foreach ordered [scan_wedges $core $core_chains $notch_x $notch_y $band] {
+    lassign [scan_center [lindex $ordered 0]] x y
+    set reach [expr {abs($x - $notch_x) + abs($y - $notch_y)}]
+    lappend loops [list $reach $x $y $ordered]
   }
   set free {}
   for {set chain 0} {$chain < $core_chains} {incr chain} {
