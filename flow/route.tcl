@@ -24,9 +24,12 @@ puts "Timing at global route, before hold repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair hold on the global routes. Setup and design-rule repair stay with the
-# clock tree stage, because their buffers here overfill the memory channels.
+# Repair setup, then hold, on the global routes. The bank-to-drain paths run
+# some 260 um over the bank array, and placement's estimates of them came out
+# up to 130 ps short of the global routes. Design-rule repair stays with the
+# clock tree stage, because its buffers here overfill the memory channels.
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $layout_dir route_congestion_incremental.rpt]
