@@ -71,7 +71,8 @@
       "+test=reset_core +seed=1",
       "+test=reset_cfg +seed=2",
       "+test=reset_both +seed=2",
-      "+test=regs"
+      "+test=regs",
+      "+test=reset_sweep +crossing=command"
     ]
   },
   "spec": "doc/plan.rst",

@@ -206,9 +206,19 @@ module bank_unit (
   // The event flops need one more edge to fall, or the gated clock would hold them high
   assign busy = arb_valid | refill_wait | drain_wait | acc_valid | wb_valid | drain_pending | sum_sat_evt | weight_sat_evt;
 
+  // Note the first reset of eight leaf cycles, before which the start state is not judged
+  // A random start can hold the leaf low for a few cycles before the tree has
+  // passed the reset on. Only assertions read these flops, so synthesis drops them.
+  logic [7:0] reset_history = 8'hFF;
+  bit reset_seen = 1'b0;
+
   // Check the schedule
   always_ff @(posedge clk) begin
-    if (leaf_rst_n === 1'b1) begin
+    reset_history <= {reset_history[6:0], leaf_rst_n !== 1'b0};
+    if (reset_history == 8'd0) begin
+      reset_seen <= 1'b1;
+    end
+    if (leaf_rst_n === 1'b1 && reset_seen) begin
       port_collision: assert (!(wb_valid && arb_valid));
       refill_overrun: assert (!(refill_valid && refill_wait && !refill_go));
       drain_overrun: assert (!(drain_valid && drain_wait && !drain_go));
@@ -217,9 +227,9 @@ module bank_unit (
   end
 
   // Check that a lane update seen in crossbar stage 1 writes back in cycle 5
-  lane_arrives: assert property (@(posedge clk) disable iff (leaf_rst_n !== 1'b1)
+  lane_arrives: assert property (@(posedge clk) disable iff (leaf_rst_n !== 1'b1 || !reset_seen)
     lane_soon |=> lane_valid);
-  lane_writeback: assert property (@(posedge clk) disable iff (leaf_rst_n !== 1'b1)
+  lane_writeback: assert property (@(posedge clk) disable iff (leaf_rst_n !== 1'b1 || !reset_seen)
     $past(lane_valid, 3) |-> (wb_valid && wb_addr == $past(arb_addr, 2)));
 
 endmodule

@@ -229,9 +229,19 @@ module phase_correlator (
     .gated_clk   (gated_clk)
   );
 
+  // Note the first reset of eight leaf cycles, before which the start state is not judged
+  // A random start can hold the leaf low for a few cycles before the tree has
+  // passed the reset on. Only assertions read these flops, so synthesis drops them.
+  logic [7:0] reset_history = 8'hFF;
+  bit reset_seen = 1'b0;
+
   // Check that no work waits on a closed gate
   always_ff @(posedge clk) begin
-    if (leaf_rst_n === 1'b1) begin
+    reset_history <= {reset_history[6:0], leaf_rst_n !== 1'b0};
+    if (reset_history == 8'd0) begin
+      reset_seen <= 1'b1;
+    end
+    if (leaf_rst_n === 1'b1 && reset_seen) begin
       gate_covers_work: assert (clock_enable | ~(pb_valid | pair_ready | running | fit_busy));
     end
   end
@@ -346,7 +356,7 @@ module phase_correlator (
     );
 
     // Intake never writes while the row pass reads the pair
-    assert property (@(posedge gated_clk) disable iff (leaf_rst_n !== 1'b1 || cg_force !== 1'b0) !(intake_hit && read_hit));
+    assert property (@(posedge gated_clk) disable iff (leaf_rst_n !== 1'b1 || cg_force !== 1'b0 || !reset_seen) !(intake_hit && read_hit));
   end
 
   always_ff @(posedge gated_clk) begin
@@ -538,7 +548,7 @@ module phase_correlator (
     );
 
     // The schedule gives each memory at most one access a cycle
-    assert property (@(posedge gated_clk) disable iff (leaf_rst_n !== 1'b1 || cg_force !== 1'b0) $onehot0({write_hit, read0_hit, read1_hit}));
+    assert property (@(posedge gated_clk) disable iff (leaf_rst_n !== 1'b1 || cg_force !== 1'b0 || !reset_seen) $onehot0({write_hit, read0_hit, read1_hit}));
   end
 
   // Capture read data two cycles after each read is decoded
@@ -739,7 +749,7 @@ module phase_correlator (
   );
 
   // The output position follows the schedule
-  assert property (@(posedge gated_clk) disable iff (leaf_rst_n !== 1'b1 || cg_force !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (leaf_rst_n !== 1'b1 || cg_force !== 1'b0 || !reset_seen)
     running && !output_count[15] |-> engine_out_index == output_count[5:0]);
 
   // Collect the block exponents

@@ -150,9 +150,19 @@ module position_solver (
     .gated_clk   (gated_clk)
   );
 
+  // Note the first reset of eight leaf cycles, before which the start state is not judged
+  // A random start can hold the leaf low for a few cycles before the tree has
+  // passed the reset on. Only assertions read these flops, so synthesis drops them.
+  logic [7:0] reset_history = 8'hFF;
+  bit reset_seen = 1'b0;
+
   // Check that no step waits on a closed gate
   always_ff @(posedge clk) begin
-    if (rst_leaf_n === 1'b1) begin
+    reset_history <= {reset_history[6:0], rst_leaf_n !== 1'b0};
+    if (reset_history == 8'd0) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_leaf_n === 1'b1 && reset_seen) begin
       gate_covers_steps: assert (clock_enable | (waiting & ~cr_valid));
     end
   end

@@ -183,9 +183,19 @@ module update_crossbar #(
   assign lane_take = lr_valid & passed;
   assign lane_advance = ~lr_valid | passed;
 
+  // Note the first reset of eight leaf cycles, before which the start state is not judged
+  // A random start can hold the leaf low for a few cycles before the tree has
+  // passed the reset on. Only assertions read these flops, so synthesis drops them.
+  logic [7:0] reset_history = 8'hFF;
+  bit reset_seen = 1'b0;
+
   // Check the early compare against the pointer
   always_ff @(posedge clk) begin
-    if (leaf_rst_n & lr_valid) begin
+    reset_history <= {reset_history[6:0], leaf_rst_n !== 1'b0};
+    if (reset_history == 8'd0) begin
+      reset_seen <= 1'b1;
+    end
+    if (leaf_rst_n === 1'b1 && reset_seen && lr_valid) begin
       early_compare: assert (passed == beat_passed(head_age, head_refill_beat < refill_beats));
     end
   end
@@ -345,7 +355,7 @@ module update_crossbar #(
 
     // Check that no group work waits on a closed gate
     always_ff @(posedge clk) begin
-      if (leaf_rst_n === 1'b1) begin
+      if (leaf_rst_n === 1'b1 && reset_seen) begin
         group_covers_work: assert (group_enable[g] | ~group_need[g]);
       end
     end

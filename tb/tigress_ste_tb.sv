@@ -152,6 +152,7 @@ module tigress_ste_tb;
   int t_id = 0;
   bit t_uniform_mode = 1'b0;
   int t_uniform = 0;
+  bit t_hash_mode = 1'b0;
   int refill_mode = REFILL_PATTERN;
   int refill_salt = 0;
 
@@ -191,11 +192,19 @@ module tigress_ste_tb;
 
   // Source pixel of the tile, zero outside
   function automatic int source_pixel(input int sc, input int sr);
+    logic [31:0] hash;
     if (sc < 0 || sc > 2047 || sr < 0 || sr > 2047) begin
       return 0;
     end
     if (t_uniform_mode) begin
       return t_uniform;
+    end
+    if (t_hash_mode) begin
+      hash = (sc * 32'h9E3779B1) ^ (sr * 32'h85EBCA77) ^ (t_id * 32'hC2B2AE35);
+      hash = hash ^ (hash >> 15);
+      hash = hash * 32'h2C1B3C6D;
+      hash = hash ^ (hash >> 13);
+      return int'(hash[15:0]);
     end
     return (sc * 37 + sr * 101 + t_id * 4099 + ((sc ^ sr) << 5)) & 32'hFFFF;
   endfunction
@@ -375,6 +384,17 @@ module tigress_ste_tb;
   // Set once the first reset has reached every port flop; until then outputs may hold their start state
   bit armed = 1'b0;
 
+  // First cycle after a release in which a port's ready is high, and whether its transfer completed there
+  bit ready_watch = 1'b0;
+  longint tile_ready_first = -1;
+  bit tile_ready_took = 1'b0;
+  longint ar_ready_first = -1;
+  bit ar_ready_took = 1'b0;
+
+  // Position stream hold and the cycle of the last record taken
+  bit pos_hold = 1'b0;
+  longint pos_take_cycle = -1;
+
   // Handshake counters
   longint tile_taken = 0;
   longint refill_taken = 0;
@@ -436,6 +456,15 @@ module tigress_ste_tb;
       if (axil_arvalid && axil_arready && axil_first_after < 0 && cycle > cfg_low_last) begin
         axil_first_after = cycle;
       end
+      if (ready_watch && ar_ready_first < 0 && axil_arready && cycle > cfg_low_last) begin
+        ar_ready_first = cycle;
+        ar_ready_took = axil_arvalid;
+      end
+    end
+    if (pos_valid && pos_ready) pos_take_cycle = cycle;
+    if (ready_watch && tile_ready_first < 0 && tile_tready && cycle > core_low_last && cycle > cfg_low_last) begin
+      tile_ready_first = cycle;
+      tile_ready_took = tile_tvalid;
     end
 
     if (cycle > watchdog_cycles) begin
@@ -751,7 +780,7 @@ module tigress_ste_tb;
     end
     pos_stalled = pos_valid && !pos_ready;
     pos_previous = pos_data;
-    pos_ready <= armed && !(pos_gap > 0 && $urandom_range(99) < pos_gap);
+    pos_ready <= armed && !pos_hold && !(pos_gap > 0 && $urandom_range(99) < pos_gap);
   end
 
   // Register port master
@@ -1243,7 +1272,10 @@ module tigress_ste_tb;
   // Refill as the bottleneck at a fractional placement over the first block rows
   // Lane beats wait at the refill pointer, and after a hold the first lane beat
   // issues in the cycle after its refill beat, so its update takes the refill
-  // word by forwarding. Every drained word is checked.
+  // word by forwarding. Every drained word is checked. The source pixels are
+  // hashed, because the linear pattern of the other tests gives neighbors whose
+  // low bits never move the interpolated value, so a stage that lost a low bit
+  // while the lanes wait would pass.
   task automatic test_refill_slow();
     int px;
     int py;
@@ -1260,6 +1292,7 @@ module tigress_ste_tb;
     t_id = 11;
     refill_salt = seed + 23;
     refill_slow = 1'b1;
+    t_hash_mode = 1'b1;
     load_vectors();
     reset_all();
     read_capability();
@@ -1518,41 +1551,44 @@ module tigress_ste_tb;
     int pair_left [0:3];
     int pair_top [0:3];
     int epochs;
+    int base;
+    longint pushed;
+    longint first_latency;
     logic [63:0] expected;
     epochs = 2;
     void'($value$plusargs("epochs=%d", epochs));
     watchdog_cycles = 150000 * epochs + 20000;
     load_vectors();
 
-    // Left candidate with a wrapping x
+    // Left candidate with a wrapping x and its confidence equal to the threshold
     grid[0] = 2;
-    step_x[0] = 1792;
+    step_x[0] = 1800;
     step_y[0] = 1792;
     origin_x[0] = 24'hFF_F000;
     origin_y[0] = 64 * 500 + 9;
-    threshold[0] = 16;
     pair_left[0] = 0;
+    threshold[0] = pair_conf(pair_left[0]);
     pair_top[0] = 1;
 
-    // Left confidence equal to the threshold
-    grid[1] = 2;
-    step_x[1] = 1800;
-    step_y[1] = 1792;
-    origin_x[1] = 64 * 1000 + 63;
-    origin_y[1] = 64 * 7;
-    pair_left[1] = (corr_count[0] > 4) ? 4 : 2;
-    threshold[1] = pair_conf(pair_left[1]);
-    pair_top[1] = 3;
+    // Top candidate, with STEP_Y and CONF_THRESHOLD written after tile 1's left offset
+    grid[1] = 1;
+    step_x[1] = 1792;
+    step_y[1] = 1500;
+    origin_x[1] = 64 * 300 + 5;
+    origin_y[1] = 64 * 40 + 60;
+    threshold[1] = 16;
+    pair_left[1] = 2;
+    pair_top[1] = 1;
 
-    // Top candidate
-    grid[2] = 1;
-    step_x[2] = 1792;
-    step_y[2] = 1500;
-    origin_x[2] = 64 * 300 + 5;
-    origin_y[2] = 64 * 40 + 60;
-    threshold[2] = 16;
-    pair_left[2] = 2;
-    pair_top[2] = 1;
+    // Left confidence equal to the threshold at another pitch
+    grid[2] = 2;
+    step_x[2] = 1800;
+    step_y[2] = 1792;
+    origin_x[2] = 64 * 1000 + 63;
+    origin_y[2] = 64 * 7;
+    pair_left[2] = (corr_count[0] > 4) ? 4 : 2;
+    threshold[2] = pair_conf(pair_left[2]);
+    pair_top[2] = 3;
 
     // Left confidence one below the threshold
     grid[3] = 3;
@@ -1581,12 +1617,31 @@ module tigress_ste_tb;
       clear_streams();
       release_core();
       $display("cycle %0d: epoch %0d, pairs %0d and %0d for tile 1", cycle, e, pair_left[e], pair_top[e]);
+      base = pos_count;
+      pushed = cycle;
       push_item(ITEM_PAIR, 3);
       push_item(ITEM_PAIR, 3);
       push_item(ITEM_PAIR, pair_left[e]);
       push_item(ITEM_PAIR, pair_top[e]);
-      wait_records(2 * e + 2);
-      expect_record(2 * e, origin_x[e], origin_y[e], 0, 0, 1'b1);
+      wait_records(base + 1);
+      first_latency = pos_take_cycle - pushed;
+      expect_record(base, origin_x[e], origin_y[e], 0, 0, 1'b1);
+
+      // Change the settings while tile 1 is between its two offsets
+      // Tile 0's record takes two pair times from the push, tile 1's left offset
+      // one pair time after it and the top offset two, so writes at three
+      // quarters of the first latency fall between the two offsets. The solver
+      // must judge tile 1 by the settings it copied with the left offset.
+      if (e == 1) begin
+        wait (cycle >= pos_take_cycle + 3 * first_latency / 4);
+        @(negedge core_clk);
+        $display("cycle %0d: STEP_Y %0d and CONF_THRESHOLD %0d written during tile 1", cycle, step_y[e] + 200,
+                 pair_conf(pair_top[e]) + 1);
+        reg_write(REG_STEP_Y, step_y[e] + 200);
+        reg_write(REG_CONF_THRESHOLD, pair_conf(pair_top[e]) + 1);
+        if (pos_count != base + 1) fail("tile 1 was placed before its settings changed");
+      end
+      wait_records(base + 2);
       if (grid[e] > 1) begin
         expected = solve_record(1, 0, 24'(origin_x[e]), 24'(origin_y[e]), 24'd0, 24'd0, pair_left[e], pair_top[e],
                          step_x[e], step_y[e], origin_x[e], origin_y[e], threshold[e]);
@@ -1594,7 +1649,7 @@ module tigress_ste_tb;
         expected = solve_record(0, 1, 24'd0, 24'd0, 24'(origin_x[e]), 24'(origin_y[e]), pair_left[e], pair_top[e],
                          step_x[e], step_y[e], origin_x[e], origin_y[e], threshold[e]);
       end
-      expect_record_word(2 * e + 1, expected);
+      expect_record_word(base + 1, expected);
     end
   endtask
 
@@ -1751,6 +1806,218 @@ module tigress_ste_tb;
     push_item(ITEM_WINDOWS, blocks);
     wait_drained(blocks);
     expect_no_saturation();
+  endtask
+
+  // Sweep state: the first latency seen for each reset kind, and the marker in FEATHER_GAIN
+  int sweep_tile_latency [0:2] = '{-1, -1, -1};
+  int sweep_read_latency [0:2] = '{-1, -1, -1};
+  logic [31:0] sweep_marker = 32'h1357;
+  string sweep_kind_name [0:2] = '{"core", "cfg", "both"};
+  longint sweep_assert_cycle = 0;
+
+  // Assert the resets of a kind (0 core, 1 cfg, 2 both) for the edge after this negedge
+  task automatic sweep_assert(input int kind);
+    if (kind != 1) core_rst_n = 1'b0;
+    if (kind != 0) cfg_rst_n = 1'b0;
+    sweep_assert_cycle = cycle;
+  endtask
+
+  // Present a patch beat and, with the registers in reset, a register read while the ports are closed
+  task automatic sweep_present(input int kind);
+    clear_streams();
+    push_item(ITEM_PAIR, PAIR_ZERO);
+    if (kind != 0) begin
+      // Drop the register transfer once the slave's ports have closed
+      while (cfg_low_first <= sweep_assert_cycle || cycle < cfg_low_first + 4) @(negedge core_clk);
+      axi_aborts++;
+      core_cycles(2);
+    end
+    wait (axi_done == axi_requests);
+    @(negedge core_clk);
+    reg_read_start(REG_FEATHER_GAIN);
+  endtask
+
+  // Release at the minimum length and check the first transfers after release
+  task automatic sweep_release(input int kind, input string label);
+    longint release_edge;
+    int latency;
+    if (kind != 0) begin
+      while (cycle < cfg_low_first + 15) @(negedge core_clk);
+      cfg_rst_n = 1'b1;
+    end
+    if (kind != 1) begin
+      while (cycle < core_low_first + 15) @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end
+    tile_ready_first = -1;
+    ar_ready_first = -1;
+    tile_first_after = -1;
+    axil_first_after = -1;
+    ready_watch = 1'b1;
+    release_edge = cycle + 1;
+
+    // The patch beat goes in the first cycle that tile_tready is high
+    for (int i = 0; i < 64 && tile_ready_first < 0; i++) @(negedge core_clk);
+    @(negedge core_clk);
+    if (tile_ready_first < 0) begin
+      fail($sformatf("%s: tile_tready still low 64 cycles after release", label));
+    end else begin
+      latency = int'(tile_ready_first - release_edge);
+      if (!tile_ready_took || tile_first_after != tile_ready_first) begin
+        fail($sformatf("%s: the patch beat was not taken in the first ready cycle (%0d, taken at %0d)", label,
+                       tile_ready_first, tile_first_after));
+      end
+      if (sweep_tile_latency[kind] < 0) sweep_tile_latency[kind] = latency;
+      if (latency != sweep_tile_latency[kind]) begin
+        fail($sformatf("%s: tile_tready rose %0d cycles after release, %0d before", label, latency, sweep_tile_latency[kind]));
+      end
+    end
+
+    // A read held through a register reset goes in the first cycle that axil_arready is high
+    wait (axi_done == axi_requests);
+    @(negedge core_clk);
+    if (kind != 0) begin
+      latency = int'(ar_ready_first - release_edge);
+      if (ar_ready_first < 0 || !ar_ready_took || axil_first_after != ar_ready_first) begin
+        fail($sformatf("%s: the read was not taken in the first ready cycle (%0d, taken at %0d)", label,
+                       ar_ready_first, axil_first_after));
+      end
+      if (sweep_read_latency[kind] < 0) sweep_read_latency[kind] = latency;
+      if (latency != sweep_read_latency[kind]) begin
+        fail($sformatf("%s: axil_arready rose %0d cycles after release, %0d before", label, latency, sweep_read_latency[kind]));
+      end
+      if (axi_read_data !== 32'h00FF) fail($sformatf("%s: FEATHER_GAIN %08h after the register reset", label, axi_read_data));
+    end else if (axi_read_data !== sweep_marker) begin
+      fail($sformatf("%s: FEATHER_GAIN %08h across the engine reset", label, axi_read_data));
+    end
+    ready_watch = 1'b0;
+    reg_expect(REG_PLACE_COUNT, 32'h0);
+    reg_expect(REG_STATUS, 32'h0, 32'hD);
+    if (kind != 0) reg_write(REG_FEATHER_GAIN, sweep_marker);
+  endtask
+
+  // Resets swept across a register command crossing and an engine event crossing
+  // The command is a W1C write of both saturation bits, whose toggle flops the
+  // engine follows two core_clk cycles later. The event is a position record
+  // taken at a chosen edge, whose count the register block samples on cfg_clk.
+  // Each reset alone and both together are held for the minimum length, and the
+  // first edge to sample them steps one core_clk cycle at a time across the
+  // crossing. +crossing=command or +crossing=event runs one of the two.
+  task automatic test_reset_sweep();
+    string crossing;
+    string label;
+    longint launch;
+    longint start;
+    longint take_edge;
+    int command_latency;
+    longint assert_edge;
+    bit hold_done;
+    bit reset_done;
+    int first_offset;
+    int last_offset;
+    bit taken;
+    logic [31:0] status;
+    crossing = "both";
+    void'($value$plusargs("crossing=%s", crossing));
+    watchdog_cycles = 1200000;
+    t_id = 13;
+    load_vectors();
+    reset_all();
+    read_capability();
+    reg_write(REG_FEATHER_GAIN, sweep_marker);
+    release_core();
+
+    // Measure the edge at which a W1C write launches its toggle, from a request on a cfg_clk edge
+    @(negedge core_clk);
+    while (cycle[0] != 1'b0) @(negedge core_clk);
+    start = cycle;
+    reg_write_start(REG_IRQ_STATUS, 32'hC);
+    wait (axil_bvalid === 1'b1);
+    command_latency = int'(cycle - start);
+    wait (axi_done == axi_requests);
+    $display("cycle %0d: reset sweep, a W1C write launches its toggle %0d cycles after its request", cycle, command_latency);
+    if (command_latency < 5) fail($sformatf("W1C write launched only %0d cycles after its request", command_latency));
+
+    // Command crossing: first reset edge from four cycles before the toggle to three after
+    if (crossing != "event") begin
+      first_offset = -4;
+      last_offset = 3;
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = first_offset; offset <= last_offset; offset++) begin
+          label = $sformatf("command, %s reset at %0d", sweep_kind_name[kind], offset);
+          @(negedge core_clk);
+          while (cycle[0] != 1'b0) @(negedge core_clk);
+          start = cycle;
+          launch = start + command_latency;
+          reg_write_start(REG_IRQ_STATUS, 32'hC);
+          while (cycle < launch + offset - 1) @(negedge core_clk);
+          sweep_assert(kind);
+          sweep_present(kind);
+          sweep_release(kind, label);
+          reg_expect(REG_IRQ_STATUS, 32'h0);
+        end
+        if (kind == 0) begin
+          $display("cycle %0d: command crossing, core reset: tile_tready %0d cycles after release", cycle,
+                   sweep_tile_latency[kind]);
+        end else begin
+          $display("cycle %0d: command crossing, %s reset: tile_tready %0d and axil_arready %0d cycles after release",
+                   cycle, sweep_kind_name[kind], sweep_tile_latency[kind], sweep_read_latency[kind]);
+        end
+      end
+    end
+
+    // Event crossing: a record held on the position stream is taken at a chosen edge
+    // A core reset before each record clears the patch pair left from the last release.
+    if (crossing != "command") begin
+      first_offset = -2;
+      last_offset = 1;
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = first_offset; offset <= last_offset; offset++) begin
+          label = $sformatf("event, %s reset at %0d", sweep_kind_name[kind], offset);
+          pos_hold = 1'b1;
+          clear_streams();
+          pulse_core_reset();
+          push_item(ITEM_PAIR, PAIR_ZERO);
+          push_item(ITEM_PAIR, PAIR_ZERO);
+          wait (pos_valid === 1'b1);
+          reg_write(REG_IRQ_STATUS, 32'hF);
+          @(negedge core_clk);
+          while (cycle[0] != 1'b0) @(negedge core_clk);
+          take_edge = cycle + 6;
+          assert_edge = take_edge + offset;
+          pos_take_cycle = -1;
+          hold_done = 1'b0;
+          reset_done = 1'b0;
+          while (!(hold_done && reset_done)) begin
+            if (cycle == take_edge - 2) begin
+              pos_hold = 1'b0;
+              hold_done = 1'b1;
+            end
+            if (cycle == assert_edge - 1) begin
+              sweep_assert(kind);
+              reset_done = 1'b1;
+            end
+            if (!(hold_done && reset_done)) @(negedge core_clk);
+          end
+          core_cycles(2);
+          taken = pos_take_cycle == take_edge;
+          if (pos_take_cycle >= 0 && !taken) fail($sformatf("%s: record taken at %0d, not %0d", label, pos_take_cycle, take_edge));
+          sweep_present(kind);
+          sweep_release(kind, label);
+          reg_read(REG_IRQ_STATUS, status);
+          $display("cycle %0d: %s: record %0s, IRQ_STATUS %01h", cycle, label, taken ? "taken" : "not taken", status[3:0]);
+          if (status[3:0] !== ((kind == 0 && taken) ? 4'h2 : 4'h0)) begin
+            fail($sformatf("%s: IRQ_STATUS %01h with the record %0s", label, status[3:0], taken ? "taken" : "not taken"));
+          end
+        end
+      end
+    end
+    pos_hold = 1'b0;
+
+    // End on a fresh engine run
+    clear_streams();
+    pulse_core_reset();
+    reg_expect(REG_IRQ_STATUS, 32'h0);
   endtask
 
   // Register map, access types, interrupt and saturation flags
@@ -1954,6 +2221,7 @@ module tigress_ste_tb;
       "reset_cfg": test_reset(0, 1);
       "reset_both": test_reset(1, 1);
       "regs": test_regs();
+      "reset_sweep": test_reset_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

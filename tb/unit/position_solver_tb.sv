@@ -181,7 +181,28 @@ module position_solver_tb;
     send_tile(-100, 0, 16, 0, 0, 15, {1'b0, 7'd1, 8'd16, 24'd114672, 24'd114332});
     drain_records();
 
-    if (errors == 0 && records == 10 && placements == 10) begin
+    // Settings written between a tile's two offsets wait for the next tile
+    // Tile 2 keeps STEP_Y 1792 and CONF_THRESHOLD 16 from its left offset, and
+    // tile 3 takes the mean of a left candidate above 2^18 with the old settings.
+    $display("settings copied with the left offset, mean above 2^18");
+    apply_reset();
+    origin_x = 24'h040000;
+    origin_y = 24'h001000;
+    send_tile(0, 0, 0, 0, 0, 0, 64'h8000001000040000);
+    send_tile(10, -20, 100, 0, 0, 0, 64'h0164000fec05c00a);
+    expected.push_back(64'h003201d02803ffe2);
+    expected_place.push_back(64'h003201d02803ffe2);
+    send_offset(0, 0, 0);
+    step_y = 12'd1700;
+    conf_threshold = 8'd51;
+    send_offset(-30, 40, 50);
+    drain_records();
+    step_y = 12'd1792;
+    conf_threshold = 8'd16;
+    send_tile(20, 10, 100, 5, -7, 60, 64'h016401d01505bfff);
+    drain_records();
+
+    if (errors == 0 && records == 14 && placements == 14) begin
       $display("PASS: %0d records", records);
     end else begin
       $error("FAIL: %0d errors, %0d records, %0d placements", errors, records, placements);
