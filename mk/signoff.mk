@@ -4,7 +4,9 @@
 
 # Rebuild the level from its sources and judge it
 signoff: synth gds
+	$(MAKE) handoff HANDOFF_REPORTS=0
 	$(MAKE) signoff-run checks equiv CHECK_DEF=$(BUILD)/layout/final.def
+	$(MAKE) handoff-reports
 
 signoff-run:
 	signoff run signoff/tigress_ste.toml -j 4 --out $(BUILD)/signoff/tigress_ste

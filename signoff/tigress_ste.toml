@@ -49,3 +49,16 @@ reason = "every AXI4-Lite response is OKAY, as the interface document specifies"
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]", "refill_tlast"]
 reason = "registers sit at word addresses and hold at most 24 bits, and the refill beat count alone delimits blocks, as the interface document specifies"
+
+# Hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/tigress_ste.lef"
+built = "build/handoff/lef/tigress_ste.lef"
+
+[[rebuilt]]
+committed = "views/tigress_ste_ss.lib"
+built = "build/handoff/lib/tigress_ste_ss.lib"
+
+[[rebuilt]]
+committed = "views/tigress_ste_ff.lib"
+built = "build/handoff/lib/tigress_ste_ff.lib"
