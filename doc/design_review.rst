@@ -162,7 +162,7 @@ Status of the covering runs
 ---------------------------
 
 The runs below were made on the RTL with LANES = 4. Results that depend on the
-layout are from the latest routed database and change with it.
+layout are from the closed layout of commit 1a52f76.
 
 .. list-table::
    :header-rows: 1
@@ -188,22 +188,26 @@ layout are from the latest routed database and change with it.
      - Placed; channel density and legalization displacement are not recorded yet.
    * - 5
      - ``make check-skew`` over every core_clk sink, hold at FF in the route stage
-     - Pass on the layout of the frozen netlist with the ECO stage: 52.1 ps of
-       skew at SS, 42.4 ps at TT and 40.7 ps at FF over all 27,945 sinks, the 48
-       memories among them, with the final parasitics; hold met at FF in the
-       second whole sign-off run (worst +4.1 ps). The first clock tree, with RVT
-       clock buffers, had 99.7 ps.
+     - Pass on the closed layout (commit 1a52f76): 35.4 ps of skew at SS, 32.0 ps
+       at TT and 30.7 ps at FF over all 27,945 sinks, the 48 memories among them,
+       with the final parasitics; hold met in the fourth whole sign-off run (worst
+       +8.4 ps). The layout of commit 2762194 had 52.1 ps at SS, and the first
+       clock tree, with RVT clock buffers, 99.7 ps.
    * - 6
      - Early check in both modes on the placed design; the first whole sign-off
        run in func and shift
-     - Pass: sdc, constrained and exceptions in both modes. In the second whole
-       run, setup (+1,609.6 ps at SS) and hold in shift mode, with scan_en as a
-       timed input, passed at every corner, and slew passed in both modes.
+     - Pass: sdc, constrained and exceptions in both modes. In the fourth whole
+       run, setup and hold in both modes, with scan_en as a timed input in shift
+       mode, passed at every corner (36 of 36 slack items), and slew passed in
+       both modes.
    * - 7, S4, S6
      - Bench runs reset_core, reset_cfg and reset_both; ``make check-xcheck``
-     - Pass. The bench starts from zeroed registers; the sign-off command's
-       gate-level check ran the bench from three random starts and from all ones
-       on both netlists and passed (20 of 20, second whole sign-off run).
+     - Pass, and the RTL bench passes from random starts (seeds 1 to 3) since the
+       units' assertions wait for their own reset. The reset sweep at the
+       minimum lengths passes across the register command crossing and fails at
+       one offset of the position-record event crossing, a listed design fault
+       (signoff/pending). The gate-level check passed 22 of 22 in the fourth whole
+       sign-off run.
    * - 8, S2
      - Reference model (highest combined weight 226 in the overlap at F = 287)
        and bench run overlap
@@ -221,6 +225,5 @@ layout are from the latest routed database and change with it.
      - Pass.
    * - S5
      - Early check of the SDC with the source latency on cfg_clk
-     - Hold with the source latency met in both modes at every corner in the
-       second whole sign-off run (worst +4.1 ps at FF); setup still misses at SS
-       (signoff/pending).
+     - Setup (+8.2 ps) and hold (+8.4 ps) with the source latency met in both
+       modes at every corner in the fourth whole sign-off run.

@@ -143,3 +143,66 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      -
      -
      - L 99,293
+   * - Trial vB: SLVT tree, clock gates at their centroid, routing from M2
+     - closure_trials.rst
+     - ECO
+     - -7.7
+     - -7.7
+     - +4.6
+     - 0
+     - router 0
+     - L 99,293
+   * - Trial vC: vB with stronger chain-end flops
+     - closure_trials.rst
+     - ECO
+     - -21.4
+     - -39.1
+     - +9.5
+     - 0
+     - router 0
+     - L 99,293
+   * - Trial vD: scan chains in wedges, scan ports at the corner
+     - closure_trials.rst
+     - ECO
+     - -106.7
+     - -1,843.7
+     - +8.9
+     - 0
+     - router 0
+     - L 99,293
+   * - Trial vE: vD with setup repair on the global routes
+     - closure_trials.rst
+     - ECO
+     - +10.3
+     - 0
+     - +8.9
+     - 0
+     - router 0
+     - L 99,293
+   * - Trial vF: vD with the drain registers later on the tree
+     - closure_trials.rst
+     - ECO
+     - +3.7
+     - 0
+     - +2.9
+     - 0
+     - router 0
+     - L 99,293
+   * - Flow of commit 4287153 (the closed layout, as vE)
+     - closure_trials.rst
+     - GDS
+     - +10.3
+     - 0
+     - +8.9
+     - 0
+     - router 0
+     - L 99,293
+   * - Fourth whole sign-off run on that layout
+     - signoff_release.rst
+     - sign-off
+     - +8.2
+     - 0
+     - +8.4
+     - 0
+     - pass
+     - L 99,293

@@ -270,3 +270,51 @@ causes).
 * The clock report takes the rising arrival at every sink, and stops on a
   sink that a clock reaches inverted. Neither tree has an inverter, so this
   case has not been met.
+
+At the end of closure
+---------------------
+
+The same targets on the closed layout, built from commit 4287153 and unchanged
+up to the release (``make cell-account hold-causes clock-report
+CLOCK_STAGE=final REPORT_DIR=build/reports``):
+
+==============  =========  =======  =======  =======  =======  =======
+Kind            Floorplan    Place      CTS    Route      ECO    Final
+==============  =========  =======  =======  =======  =======  =======
+Logic              91,846   89,904   89,904   89,904   89,904   89,904
+Ties                    1       22       22       22       22       22
+Registers          28,137   28,137   28,137   28,137   28,137   28,137
+Clock gates            12       12       12       12       12       12
+Memories               48       48       48       48       48       48
+Clock buffers           0        0    1,117    1,117    1,117    1,117
+Hold buffers            0       15    5,829   10,268   11,179   11,179
+Port buffers            0      808      808      808      808      808
+Repair buffers          0   55,165   55,165   55,165   55,188   55,188
+Repair logic            0      880      880      880      880      880
+Taps               14,825   14,825   14,825   14,825   14,825   14,825
+Fill and decap          0        0        0  147,134  146,953  146,953
+Total             134,869  189,816  196,747  348,320  349,073  349,073
+==============  =========  =======  =======  =======  =======  =======
+
+Hold buffers by cause, start and end of closure:
+
+============  =====  =====
+Cause         Start  End
+============  =====  =====
+Memory        2,410  1,301
+Scan shift    8,225  7,026
+Scan enable       9      5
+Input ports   1,290  1,379
+Output ports     23     26
+Functional    2,459  1,442
+Total        14,416 11,179
+============  =====  =====
+
+On the functional ends that have hold buffers the derated clock skew against
+hold is 62.1 ps on average and 110.5 ps at worst (65.0 and 121.0 at the start).
+The scan shift paths keep most of the buffers, since a chain's neighbours sit on
+different leaf branches and the derates widen their skew at FF. core_clk now
+reaches its registers at 325.9 to 361.2 ps late at SS (268.6 ps early mean), in
+10 to 13 levels of 1,096 buffers under 12 clock gates; at the start it was 361.5
+to 413.6 ps through 1,278 buffers. The 20 worst setup paths at SS pay 33.1 ps
+of skew on average, 27.4 ps of it from the derates (71.7 and 65.5 at the start).
