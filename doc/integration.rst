@@ -309,9 +309,9 @@ default activity.
 
 The 2% of IR drop is the block's own, measured from ideal supplies at its M9
 straps. The drop in your grid up to those straps adds to it, so budget your share
-of the chip's supply margin on top of the block's 2%. The second whole sign-off
-run measured 1.21% on VDD and 1.16% on VSS on the earlier layout of commit
-e7bfcc2. The final run has not yet measured this layout.
+of the chip's supply margin on top of the block's 2%. The release sign-off
+run measured 1.33% on VDD (9.33 mV) and 1.19% on VSS (8.31 mV) on this layout,
+with ideal supplies at the M9 pin shapes.
 
 Scan
 ----
@@ -447,8 +447,7 @@ a log of each step, and lists each file with its size and digest in handoff.log.
      - reports/
      - SS, TT, FF
      - ``make handoff-reports``, from the sign-off's timing, IR-drop and skew
-       reports of the same layout and the trunk check. This layout has none yet,
-       because its sign-off run has not finished.
+       reports of the same layout and the trunk check, after the sign-off run
 
 The Liberty views hold their setup and hold checks with the long-life derates in
 them. Their delay arcs, clock to output included, hold no derate and take your
