@@ -10,14 +10,12 @@ committed in views/.
 Verdict
 -------
 
-The whole sign-off run on this layout (the fourth, runs/signoff_release.rst)
-passed every check that had something to judge except record, whose recorded
-figures were those of the previous layout. A fifth whole run with ``--record``
-was started on the release commit to renew runs/signoff.csv and give the
-verdict of that commit; runs/signoff_release.rst holds its result. The run with
-``--release`` was not made: it takes a further whole run, and the open design
-fault below stands in signoff/pending. Release 1.0 is therefore not signed off
-by the release bars.
+The whole sign-off run with ``--record`` on commit 1a52f76, whose layout and
+views the release carries, ended SIGNOFF PASS (29 groups passed, the rebuilt
+views among them; runs/signoff_release.rst). The run with ``--release`` was not
+made, and the design fault below stays open in signoff/pending as the project's
+own row, so release 1.0 is signed off by the sign-off command's checks but not
+by its release bars.
 
 Known limitations
 -----------------

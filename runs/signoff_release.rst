@@ -54,9 +54,18 @@ markers of the third run had.
 Release run
 -----------
 
-The fifth whole run, ``signoff run signoff/tigress_ste.toml -j 10 --record``, was
-started on commit 1a52f76 with the views committed and listed under
-``[[rebuilt]]``. Its groups passed as they finished, rebuilt among them (the
-views that ``make handoff`` built equal the committed ones), and its IR drop
-check measured 1.33% on VDD and 1.19% on VSS. The run with ``--release`` was not
-made.
+The fifth whole run, ``signoff run signoff/tigress_ste.toml -j 10 --record``, ran
+on commit 1a52f76 with the views committed and listed under ``[[rebuilt]]``
+(98 minutes)::
+
+   PASS  rebuilt      the views that make handoff built equal the committed ones
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           VDD 1.33% (9.33 mV), VSS 1.19% (8.31 mV)
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tigress_ste: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal the fourth run's (setup +8.2 ps, hold +8.4 ps, power 368.6 mW),
+and runs/signoff.csv holds them. The run with ``--release`` was not made, and the
+design fault of the row reset_sweep_event (the project's own row; the sign-off
+command does not judge it) stays open.
