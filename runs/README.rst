@@ -206,3 +206,12 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - pass
      - L 99,293
+   * - Sixth whole sign-off run, with the release bars, on the release commit
+     - signoff_release.rst
+     - sign-off
+     - +8.2
+     - 0
+     - +8.4
+     - 0
+     - pass
+     - L 99,293

@@ -66,6 +66,74 @@ on commit 1a52f76 with the views committed and listed under ``[[rebuilt]]``
    SIGNOFF PASS tigress_ste: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Its figures equal the fourth run's (setup +8.2 ps, hold +8.4 ps, power 368.6 mW),
-and runs/signoff.csv holds them. The run with ``--release`` was not made, and the
-design fault of the row reset_sweep_event (the project's own row; the sign-off
-command does not judge it) stays open.
+and runs/signoff.csv holds them.
+
+Run with the release bars
+-------------------------
+
+The sixth whole run, ``signoff run signoff/tigress_ste.toml --release -j 8``, ran
+in the checkout of the release commit 56f6ee0 (tag ``v1.0``) on the same layout
+and views (84 minutes)::
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      3 of 3 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   figures: ... power_mw=368.62 period_ns=0.6896 setup_slack_ns=0.008218 hold_slack_ns=0.008389 ...
+   SIGNOFF PASS tigress_ste: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars found nothing open. The row reset_sweep_event of signoff/pending
+is the project's own row: the bench run that fails
+(``+test=reset_sweep +crossing=event``) is not in the sign-off's bench list, so
+the sign-off command judges nothing that fails, and the design fault stays open
+as a known limitation of release 1.0. ``make signoff`` from a clean checkout of
+the release commit was not run in this session; the clean clone of commit
+1a52f76 that ``make ci`` built gave the same stage DEF files byte for byte, and
+the release commit changes no input of the layout since.
+
+Hand-off reports
+----------------
+
+``make handoff-reports`` collected the reports of this run and of the own checks
+(build/handoff/reports, not committed). Excerpts, worst slack of each mode and
+corner with the long-life derates (cell 1.1235 late and 0.9215 early, nets 1.05
+and 0.95, memories 1.177 and 0.873) and uncertainties (20 ps setup, 8 ps hold,
+10 ps of cfg_clk source latency either way) in force::
+
+   func SS  setup         pass  0.008218 ns, scan_in[24] to g_lane[0].u_blend_lane.wy_part2[2][13]$_DFFE_PP_/SI
+   func SS  hold          pass  0.02859 ns, u_update_crossbar.s1_refill_words[174]$_DFF_P_/QN to ...s2_refill_words[41]$_DFFE_PP_/SI
+   func SS  output_setup  pass  0.067805 ns, u_update_crossbar.drain_tvalid$_SDFFE_PP0P_/QN to drain_tvalid
+   func TT  setup         pass  0.099124 ns, pos_ready to u_position_solver.pos_taken$_SDFF_PP0_/D
+   func FF  hold          pass  0.008389 ns, u_update_crossbar.s1_refill_words[150]$_DFF_P_/QN to g_bank[8].u_bank_unit.drain_data[46]$_DFFE_PP_/SI
+   func FF  output_hold   pass  0.031514 ns, u_cfg_regs.axil_rdata[28]$_DFFE_PP_/QN to axil_rdata[28]
+   shift SS setup         pass  1.6134 ns, scan_en to g_bank[0].u_bank_unit.drain_data[7]$_DFFE_PP_/SE
+   shift FF hold          pass  0.008389 ns (the func FF path)
+
+Static IR drop, with the macro powers of the workload plus each macro's
+configured power (fakeram_256x64 6.27 to 6.47 mW, fakeram_256x128 4.47 to
+8.07 mW, fakeram7_128x64 1.63 mW)::
+
+   VDD  pass  1.3324 % (at most 2), 9.33 mV at load_slew15027 (119.313, 43.47)
+   VSS  pass  1.187 % (at most 2), 8.31 mV at clkbuf_leaf_41__032173_ (404.784, 43.74)
+
+Skew over all 27,945 core_clk sinks (27,897 registers and 48 memories), own
+check on the final parasitics::
+
+   ss late 27945 sinks: min 325.9 ps, max 361.2 ps, skew 35.4 ps   PASS within 60 ps
+   tt late 27945 sinks: min 248.2 ps, max 280.3 ps, skew 32.0 ps
+   ff late 27945 sinks: min 206.7 ps, max 237.4 ps, skew 30.7 ps
+
+Clock-trunk wirelength by layer, from the root to the last buffer level ahead of
+the leaf buffers and clock gates (90 trunk nets)::
+
+   M2 16.6 um 0.4%   M3 22.1 um 0.5%   M4 46.7 um 1.1%
+   M5 341.9 um 8.1%  M6 2254.7 um 53.5%  M7 1536.1 um 36.4%
+   check_trunk: PASS: 98.0% of 4218.1 um on M5 M6 M7, at least 95% required
