@@ -6,21 +6,37 @@ SYNTH_EFFORT ?= high
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_LANES_DIR = $(BUILD)/synth/lanes$(LANES)
 
-# Build the netlist for one LANES value from a copy of the RTL, which the equivalence check reads
+SYNTH_BASE_DIR = $(BUILD)/synth/base$(LANES)
+reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+
+# Synthesize a copy of the RTL into a folder, with the patches given taken back
 # A constraint that fails is only a warning to the tool, so the run fails on any such warning.
-$(SYNTH_LANES_DIR)/tigress_ste.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(LONGLIFE_DIR)/longlife.tcl
-	@mkdir -p $(SYNTH_LANES_DIR)
-	rm -rf $(SYNTH_LANES_DIR)/src
-	mkdir -p $(SYNTH_LANES_DIR)/src
-	cp --parents $(RTL_FILES) $(SYNTH_LANES_DIR)/src/
-	@echo "synthesis: LANES=$(LANES), log in $(SYNTH_LANES_DIR)/synth.log"
-	LONGLIFE_DIR=$(abspath $(LONGLIFE_DIR)) $(SYNTH_CMD) --run-record $(SYNTH_LANES_DIR)/run.json \
-	  tools/synth.tcl top=tigress_ste "files=$(addprefix $(SYNTH_LANES_DIR)/src/,$(RTL_FILES))" \
-	  lanes=$(LANES) out=$(SYNTH_LANES_DIR) \
+# $(call synth_recipe,DIR,PATCHES TAKEN BACK)
+define synth_recipe
+	@mkdir -p $(1)
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp --parents $(RTL_FILES) $(1)/src/
+	for patch in $(2); do patch -R -p1 -s -d $(1)/src < $$patch \
+	  || { echo "synthesis: $$patch does not come off the RTL"; exit 1; }; done
+	@echo "synthesis: LANES=$(LANES), log in $(1)/synth.log"
+	LONGLIFE_DIR=$(abspath $(LONGLIFE_DIR)) $(SYNTH_CMD) --run-record $(1)/run.json \
+	  tools/synth.tcl top=tigress_ste "files=$(addprefix $(1)/src/,$(RTL_FILES))" \
+	  lanes=$(LANES) out=$(1) \
 	  kit=$(LONGLIFE_DIR) sdc=$(SYNTH_SDC) threads=$(SYNTH_THREADS) "vt=$(SYNTH_VT)" \
-	  effort=$(SYNTH_EFFORT) > $(SYNTH_LANES_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_LANES_DIR)/synth.log; exit 1; }
-	@if grep -q "SDC-002" $(SYNTH_LANES_DIR)/synth.log; then \
-	  grep "SDC-002" $(SYNTH_LANES_DIR)/synth.log; rm -f $@; \
+	  effort=$(SYNTH_EFFORT) > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	@if grep -q "SDC-002" $(1)/synth.log; then \
+	  grep "SDC-002" $(1)/synth.log; rm -f $(1)/tigress_ste.v; \
 	  echo "synthesis: FAIL, the constraints were not read whole"; exit 1; fi
-	@grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_LANES_DIR)/synth.log
+	@grep -E "FLOW-04[0-2]|PROOF-001" $(1)/synth.log
+endef
+
+# The netlist of the RTL for one LANES value, which sign-off and the equivalence check read
+$(SYNTH_LANES_DIR)/tigress_ste.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(LONGLIFE_DIR)/longlife.tcl
+	$(call synth_recipe,$(SYNTH_LANES_DIR),)
+
+# The netlist of the released RTL, with the functional ECOs taken back, in reverse
+# order, which the layout starts from
+$(SYNTH_BASE_DIR)/tigress_ste.v: $(RTL_FILES) $(ECO_PATCHES) $(SYNTH_SDC) tools/synth.tcl $(LONGLIFE_DIR)/longlife.tcl
+	$(call synth_recipe,$(SYNTH_BASE_DIR),$(call reverse,$(ECO_PATCHES)))
