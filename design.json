@@ -72,7 +72,8 @@
       "+test=reset_cfg +seed=2",
       "+test=reset_both +seed=2",
       "+test=regs",
-      "+test=reset_sweep +crossing=command"
+      "+test=reset_sweep +crossing=command",
+      "+test=reset_sweep +crossing=event"
     ]
   },
   "spec": "doc/plan.rst",
