@@ -2,7 +2,9 @@
 # Tcl settings by stage are in flow/settings.tcl.
 
 LAYOUT_DIR ?= $(BUILD)/layout
-NETLIST ?= $(BUILD)/synth/tigress_ste.v
+# The layout starts from the released netlist (the RTL without the functional
+# ECOs, which the fix stage makes on the routed database)
+NETLIST ?= $(BUILD)/synth/base$(LANES)/tigress_ste.v
 LONGLIFE_DIR ?= $(BUILD)/longlife
 FLOW_SDC ?= constraints/func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -72,6 +72,8 @@ set eco_slew_margin 10
 set eco_setup_margin 10.0
 set eco_hold_margin 5.0
 set eco_route_time_limit 1800
+# Repair rounds after the functional ECOs of the fix stage
+set fix_rounds 2
 # Least room between a port and a supply wire on its layer (um)
 set pin_supply_clearance 0.1
 # Hold margin in ps, the unit of the libraries

@@ -3,7 +3,8 @@
 .PHONY: signoff signoff-run
 
 # Rebuild the level from its sources and judge it
-signoff: synth gds
+signoff: synth synth-base
+	$(MAKE) gds
 	$(MAKE) handoff HANDOFF_REPORTS=0
 	$(MAKE) signoff-run checks equiv CHECK_DEF=$(BUILD)/layout/final.def
 	$(MAKE) handoff-reports

@@ -342,7 +342,7 @@ def main():
     try:
         defs = list(arguments.defs)
         if arguments.layout_dir:
-            for stage in ("floorplan", "place", "cts", "route", "eco", "final"):
+            for stage in ("floorplan", "place", "cts", "route", "eco", "fix", "final"):
                 path = arguments.layout_dir / f"{stage}.def"
                 if path.is_file():
                     defs.append(path)
