@@ -589,10 +589,28 @@ position-stream ready (8775027). During closure, an RTL change that a report, a
 review or a failing test calls for is made in the RTL itself and named in its
 commit and its run record. The ECO route, a script on the frozen database with
 its RTL or test change as a patch in eco/ that the build applies to a copy, is
-for changes asked for as ECOs on a released design. On the frozen netlist (120,044 cells after synthesis) the floorplan
-script gives, at 62% utilization, a bounding rectangle of 426.168 x 284.040 um
-(121,049 um2), a notch of 170.424 x 127.656 um (21,756 um2) and an L of
-99,293 um2.
+for changes asked for as ECOs on a released design. On the released netlist
+(120,044 cells after synthesis) the floorplan script gives, at 62% utilization, a
+bounding rectangle of 426.168 x 284.040 um (121,049 um2), a notch of 170.424 x
+127.656 um (21,756 um2) and an L of 99,293 um2.
+
+The reset fault of the position count (section Verification, resets) was fixed
+after release 1.0 by that route. The RTL in rtl/ holds the fix, and
+eco/place_count_reset.patch holds the same change as a patch. The layout is
+built from the released netlist, which synthesis makes from a copy of the RTL
+with the patch taken back (byte for byte the netlist of release 1.0), and the fix
+stage of the layout flow then makes the change on the routed database: it adds
+one register in the position solver, which samples the unit's leaf reset on the
+count's clock and sits in the scan chain ahead of the first count bit, and moves
+the leaf-reset inputs of the cells that feed only ``PLACE_COUNT`` to that
+register's output (23 inputs; the shared reset buffer keeps the leaf reset).
+Existing cells stay in place, and only the changed nets are routed again. The
+sign-off's equivalence check compares the routed netlist with the netlist that
+synthesis makes from the fixed RTL (121,998 cells), and its rtl check with the
+RTL. The new synthesis was not laid out: its structure differs widely from the
+released one's, and a layout of it (with the tile count's fix as well) missed
+setup by 39 ps after the clock tree, with a congested channel at the spectrum
+memories.
 
 Scan
 ----
@@ -814,22 +832,29 @@ latency at every offset of a reset kind. After release it checks ``FEATHER_GAIN`
 ``PLACE_COUNT``, ``STATUS`` and ``IRQ_STATUS``. With a core_clk reset alone the
 placement bit must be set exactly when the record was taken.
 
-The event crossing fails at one offset, and its run (``+test=reset_sweep
-+crossing=event``) is kept out of the plusargs list until the design or this
-document settles it. When ``core_rst_n`` is first sampled low at edge a, the
-position port still completes a record at edge a + 1, ``PLACE_COUNT`` counts it at
-a + 2 and the engine's reset clears it at a + 3. The count is 1 for a single
-core_clk cycle, and when the edge that ends it is not a cfg_clk edge the register
-block never sees the record, so neither ``PLACE_COUNT`` nor
-``IRQ_STATUS.placement`` shows it. This contradicts the rule that no event
-depends on the phase of core_clk against cfg_clk, and it is a design fault of
-this release. The fix clears ``PLACE_COUNT`` and ``TILE_COUNT`` one register stage
-after the leaf reset, so that an event at the reset's arrival stays counted for
-two core_clk cycles, which always include a cfg_clk edge. On a copy of the RTL
-with that change every bench run passed, the event crossing included, but
-synthesis then gave 120,708 cells in place of the frozen 120,044, which the
-frozen outline and the closed layout do not take. The change waits for the next
-netlist.
+The event crossing first failed at one offset. When ``core_rst_n`` is first
+sampled low at edge a, the position port still completes a record at edge a + 1,
+``PLACE_COUNT`` counted it at a + 2 and the engine's reset cleared it at a + 3.
+The count was then 1 for a single core_clk cycle, and when the edge that ended it
+was not a cfg_clk edge the register block never saw the record, so neither
+``PLACE_COUNT`` nor ``IRQ_STATUS.placement`` showed it, against the rule that no
+event depends on the phase of core_clk against cfg_clk. ``PLACE_COUNT`` is
+therefore cleared one register stage after the leaf reset (``count_rst_n`` in the
+position solver), so that a record at the reset's arrival stays counted for two
+core_clk cycles, which always include a cfg_clk edge. With that change every
+bench run passes, the event crossing included (``+test=reset_sweep
++crossing=event`` is in the plusargs list). The change came after release 1.0 and
+is made on its routed layout as a functional ECO (section RTL freeze).
+
+``TILE_COUNT`` has the same fault by the same reasoning: a tile that ends at edge
+a + 1 is counted at a + 2 and cleared at a + 3 by the block sequencer's leaf
+reset, so the register block can miss it. No bench run covers that offset. The
+same change in the block sequencer passed every bench run, but its ECO on the
+routed database is not exact: synthesis merged the count's clear with the start
+handshake (which reads the leaf reset too) into cells that other registers
+share, and moving the inputs of the count's own cells left 16 next-state
+functions unequal to the RTL's (sign-off equivalence check). It stays open, as
+the project's own row tile_count_reset of signoff/pending.
 
 Gate level
 ~~~~~~~~~~
