@@ -42,8 +42,6 @@ equiv-synth: $(SYNTH_LANES_DIR)/tigress_ste.v
 # Scan is compared in functional mode: scan_en is held low, and scan_out, which only the chains
 # drive, is taken off the reference and off a copy of the netlist. Repair may use every flavor.
 LAYOUT_NETLIST = $(CHECK_NETLIST)
-# The layout starts from the released netlist, whose synthesis stages guide the search
-EQUIV_LAYOUT_STAGES ?= $(SYNTH_BASE_DIR)/stages
 EQUIV_LAYOUT_DIR = $(realpath $(BUILD))/equiv/layout_lanes$(LANES)
 EQUIV_LAYOUT_LIBS = $(foreach tag,R L SL,$(KIT_SLOW_LIBS_$(tag)VT)) $(KIT_MACRO_LIBS)
 EQUIV_SELFTEST_DIR = $(realpath $(BUILD))/equiv/selftest
@@ -83,7 +81,7 @@ equiv_scan_off = rm -rf $(2) && mkdir -p $(2)/in && \
 
 # The synthesis stages only guide the search, so a newer RTL does not start a synthesis here.
 equiv-layout: check-netlist
-	$(call equiv_scan_off,$(abspath $(LAYOUT_NETLIST)),$(EQUIV_LAYOUT_DIR),tigress_ste,$(RTL_FILES),-G LANES=$(LANES),'core_clk'$(comma) 'cfg_clk',scan_out,$(EQUIV_LAYOUT_STAGES))
+	$(call equiv_scan_off,$(abspath $(LAYOUT_NETLIST)),$(EQUIV_LAYOUT_DIR),tigress_ste,$(RTL_FILES),-G LANES=$(LANES),'core_clk'$(comma) 'cfg_clk',scan_out,$(SYNTH_LANES_DIR)/stages)
 
 # Exit 1 and no other code on a netlist copy with one inverter made a buffer: $(call equiv_expect_difference,STATUS)
 equiv_expect_difference = if [ $(1) -eq 1 ]; then echo "equivalence selftest: the wrong gate is found (exit 1), as expected"; \
@@ -92,7 +90,7 @@ equiv_expect_difference = if [ $(1) -eq 1 ]; then echo "equivalence selftest: th
 equiv-layout-selftest: check-netlist
 	@mkdir -p $(realpath $(BUILD))/equiv
 	python3 tests/cases/check_equiv/mutate.py $(LAYOUT_NETLIST) -o $(realpath $(BUILD))/equiv/mutant.v
-	@( $(call equiv_scan_off,$(realpath $(BUILD))/equiv/mutant.v,$(EQUIV_LAYOUT_DIR)_mutant,tigress_ste,$(RTL_FILES),-G LANES=$(LANES),'core_clk'$(comma) 'cfg_clk',scan_out,$(EQUIV_LAYOUT_STAGES)) ); \
+	@( $(call equiv_scan_off,$(realpath $(BUILD))/equiv/mutant.v,$(EQUIV_LAYOUT_DIR)_mutant,tigress_ste,$(RTL_FILES),-G LANES=$(LANES),'core_clk'$(comma) 'cfg_clk',scan_out,$(SYNTH_LANES_DIR)/stages) ); \
 	  status=$$?; $(call equiv_expect_difference,$$status)
 
 # The same job on the position solver alone: its netlist passes and a copy with a wrong gate fails
