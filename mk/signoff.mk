@@ -9,5 +9,9 @@ signoff: synth synth-base
 	$(MAKE) signoff-run checks equiv CHECK_DEF=$(BUILD)/layout/final.def
 	$(MAKE) handoff-reports
 
+# SIGNOFF_FLAGS=--release judges the release run; SIGNOFF_JOBS sets its parallel groups
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run signoff/tigress_ste.toml -j 4 --out $(BUILD)/signoff/tigress_ste
+	signoff run signoff/tigress_ste.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tigress_ste
