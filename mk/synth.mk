@@ -5,7 +5,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_NETLIST = $(BUILD)/synth/tigress_ste.v
 # Functional ECOs on the released layout, oldest first: each is the RTL change
 # as a patch, which the layout's base netlist leaves out and the fix stage adds
-ECO_PATCHES = eco/place_count_reset.patch
+ECO_PATCHES = eco/place_count_reset.patch eco/tile_count_reset.patch
 SLVT_MAX_SHARE ?= 0.32
 comma := ,
 
