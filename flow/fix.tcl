@@ -8,6 +8,8 @@
 # place_count_reset (PLACE_COUNT cleared one stage after the leaf reset): a
 # register in the position solver samples the leaf reset, and the count's own
 # logic reads it in place of the leaf reset.
+# tile_count_reset (TILE_COUNT likewise): synthesis shares the count's clear
+# with the start handshake, so each count bit's D logic is wrapped instead.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $repo_dir scripts eco_reset_stage.tcl]
 set_thread_count $route_threads
@@ -35,6 +37,8 @@ global_route -start_incremental
 set changed {}
 lappend changed {*}[eco_reset_stage u_position_solver.rst_leaf_n\$_DFF_P_ \
   {^u_position_solver\.place_count\[[0-9]+\]\$} u_position_solver.count_rst_n\$_DFF_P_ place_count]
+lappend changed {*}[eco_clear_hold u_block_sequencer.leaf_rst_n\$_DFF_P_ \
+  {^u_block_sequencer\.tile_count\[[0-9]+\]\$} u_block_sequencer.count_rst_n\$_DFF_P_ tile_count]
 
 # Legalize the new cells, with every existing cell locked
 detailed_placement

@@ -174,11 +174,9 @@ proc eco_inputs_to_move {tag targets cone own family} {
   return $moves
 }
 
-# The ECO itself; returns the names of the nets that it changed
-proc eco_reset_stage {reset_flop target_pattern new_name tag} {
+# The QN net of the leaf reset register, once the new register's name is free
+proc eco_leaf_reset {reset_flop new_name} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
-
   set reset_inst [$block findInst $reset_flop]
   if {$reset_inst eq "NULL" || $reset_inst eq ""} {
     error "eco: no register $reset_flop"
@@ -186,27 +184,65 @@ proc eco_reset_stage {reset_flop target_pattern new_name tag} {
   if {[$block findInst $new_name] ne "NULL" && [$block findInst $new_name] ne ""} {
     error "eco: $new_name is there already"
   }
-  set reset_qn [[eco_pin $reset_inst QN] getNet]
+  return [[eco_pin $reset_inst QN] getNet]
+}
 
+# Registers whose names match a pattern, sorted by name
+proc eco_find_targets {pattern} {
   set targets {}
-  foreach inst [$block getInsts] {
-    if {[regexp $target_pattern [eco_unescape [$inst getName]]] && [eco_is_register $inst]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [eco_unescape [$inst getName]]] && [eco_is_register $inst]} {
       lappend targets $inst
     }
   }
   if {![llength $targets]} {
-    error "eco: no register matches $target_pattern"
+    error "eco: no register matches $pattern"
   }
-  set targets [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $targets]
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $targets]
+}
 
+# The ECO itself; returns the names of the nets that it changed
+proc eco_reset_stage {reset_flop target_pattern new_name tag} {
+  set reset_qn [eco_leaf_reset $reset_flop $new_name]
+  set targets [eco_find_targets $target_pattern]
   set family [eco_net_family $reset_qn]
   set cone [eco_cone $targets]
   set own [eco_own_cells $cone $targets]
   puts "eco $tag: [llength $targets] targets, a cone of [dict size $cone] cells, [dict size $own] of them the targets' own, a reset family of [dict size $family] nets"
 
   set moves [eco_inputs_to_move $tag $targets $cone $own $family]
+  lassign [eco_delay_register $reset_flop $reset_qn $targets $new_name $tag] qn_net true_net changed x y
 
-  # The new register, its D inverter and, if needed, its output inverter
+  # Move the inputs: polarity 0 is the leaf register's QN, so it takes the new QN
+  foreach {in polarity} $moves {
+    set old [$in getNet]
+    lappend changed $old
+    $in disconnect
+    if {$polarity == 0} {
+      $in connect $qn_net
+    } else {
+      $in connect $true_net
+    }
+    puts "eco $tag: [[$in getInst] getName]/[[$in getMTerm] getName] from [$old getName] to [[$in getNet] getName]"
+  }
+  puts "eco $tag: added $new_name at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um, moved [expr {[llength $moves] / 2}] inputs"
+  return [eco_net_names $changed]
+}
+
+proc eco_net_names {nets} {
+  set names {}
+  foreach net $nets {
+    lappend names [$net getName]
+  }
+  return [lsort -unique $names]
+}
+
+# The register that samples the leaf reset, on the clock and scan chain of the
+# first target; returns its QN net, the inverse of that, the nets changed and
+# the cells' location
+proc eco_delay_register {reset_flop reset_qn targets new_name tag} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
   set first [lindex $targets 0]
   set x 0
   set y 0
@@ -256,23 +292,69 @@ proc eco_reset_stage {reset_flop target_pattern new_name tag} {
   [eco_pin $q_inv A] connect $qn_net
   [eco_pin $q_inv Y] connect $true_net
   lappend changed $true_net
+  return [list $qn_net $true_net $changed $x $y]
+}
 
-  # Move the inputs: polarity 0 is the leaf register's QN, so it takes the new QN
-  foreach {in polarity} $moves {
-    set old [$in getNet]
-    lappend changed $old
-    $in disconnect
-    if {$polarity == 0} {
-      $in connect $qn_net
-    } else {
-      $in connect $true_net
-    }
-    puts "eco $tag: [[$in getInst] getName]/[[$in getMTerm] getName] from [$old getName] to [[$in getNet] getName]"
+# A new cell at a location, placed for legalization
+proc eco_add_cell {master_name name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL" || $master eq ""} {
+    error "eco: no cell $master_name"
   }
-  puts "eco $tag: added $new_name at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um, moved [expr {[llength $moves] / 2}] inputs"
-  set names {}
-  foreach net $changed {
-    lappend names [$net getName]
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Clear a count one stage after the leaf reset, where synthesis shares the
+# count's clear with other registers so that inputs cannot simply move.
+# Each target keeps its D logic (next, cleared while the leaf reset is low) and
+# gains a wrapper: next' = count_rst & (next | (!leaf_rst & count)). As QN is
+# the inverse of the value (so the leaf register's QN is high in reset), the
+# wrapper is D' = (D | NOR(leaf_rst, QN)) & count_rst, one NOR2 and one OA21 a
+# bit. Returns the changed nets.
+proc eco_clear_hold {reset_flop target_pattern new_name tag} {
+  set block [ord::get_db_block]
+  set reset_qn [eco_leaf_reset $reset_flop $new_name]
+  set targets [eco_find_targets $target_pattern]
+  puts "eco $tag: [llength $targets] targets"
+
+  lassign [eco_delay_register $reset_flop $reset_qn $targets $new_name $tag] qn_net true_net changed x y
+  set unit [string range $reset_flop 0 [expr {[string last . $reset_flop] - 1}]]
+  set prefix $unit.eco_${tag}
+
+  # The leaf reset at its true polarity, next to the targets
+  set leaf_inv [eco_add_cell INVx2_ASAP7_75t_R ${prefix}_leaf_inv $x $y]
+  set leaf_net [odb::dbNet_create $block ${prefix}_leaf]
+  [eco_pin $leaf_inv A] connect $reset_qn
+  [eco_pin $leaf_inv Y] connect $leaf_net
+  lappend changed $leaf_net
+
+  # Wrap each target's D logic
+  set index 0
+  foreach target $targets {
+    lassign [$target getLocation] tx ty
+    set d_pin [eco_pin $target D]
+    set d_old [$d_pin getNet]
+    set keep [eco_add_cell NOR2xp33_ASAP7_75t_R ${prefix}_keep_$index $tx $ty]
+    set wrap [eco_add_cell OA21x2_ASAP7_75t_R ${prefix}_wrap_$index $tx $ty]
+    set keep_net [odb::dbNet_create $block ${prefix}_keep_$index]
+    set d_new [odb::dbNet_create $block ${prefix}_d_$index]
+    [eco_pin $keep A] connect $leaf_net
+    [eco_pin $keep B] connect [[eco_pin $target QN] getNet]
+    [eco_pin $keep Y] connect $keep_net
+    [eco_pin $wrap A1] connect $d_old
+    [eco_pin $wrap A2] connect $keep_net
+    [eco_pin $wrap B] connect $true_net
+    [eco_pin $wrap Y] connect $d_new
+    $d_pin disconnect
+    $d_pin connect $d_new
+    lappend changed $d_old $keep_net $d_new [[eco_pin $target QN] getNet]
+    puts "eco $tag: [$target getName]/D from [$d_old getName] through ${prefix}_wrap_$index"
+    incr index
   }
-  return [lsort -unique $names]
+
+  puts "eco $tag: added $new_name and [expr {2 * [llength $targets] + 3}] cells"
+  return [eco_net_names $changed]
 }
