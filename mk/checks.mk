@@ -4,7 +4,8 @@ CHECK_DIR = $(BUILD)/checks
 CHECK_DEF ?= $(BUILD)/layout/final.def
 CHECK_DEF_NETLIST = $(CHECK_DIR)/$(basename $(notdir $(CHECK_DEF))).v
 CHECK_NETLIST ?= $(CHECK_DEF_NETLIST)
-CHECK_SPEF ?=
+# The layout's own extracted parasitics; with none, the skew check estimates from placement
+CHECK_SPEF ?= $(wildcard $(CHECK_DEF:.def=.spef))
 CHECK_CORNERS ?= ss tt ff
 SLVT_SOURCE ?= $(CHECK_DEF)
 CHECK_LONGLIFE_DIR = $(abspath $(BUILD)/longlife)
