@@ -73,7 +73,8 @@
       "+test=reset_both +seed=2",
       "+test=regs",
       "+test=reset_sweep +crossing=command",
-      "+test=reset_sweep +crossing=event"
+      "+test=reset_sweep +crossing=event",
+      "+test=reset_sweep +crossing=tile"
     ]
   },
   "spec": "doc/plan.rst",

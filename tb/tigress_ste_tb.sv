@@ -687,6 +687,9 @@ module tigress_ste_tb;
   logic [255:0] drain_previous = '0;
   bit drain_stalled = 1'b0;
 
+  // Hold the tile's last drain beat on the port until this is cleared
+  bit drain_hold = 1'b0;
+
   always @(posedge core_clk) begin
     logic [63:0] refill;
     logic [63:0] expected;
@@ -750,7 +753,8 @@ module tigress_ste_tb;
     end
     drain_stalled = drain_tvalid && !drain_tready;
     drain_previous = drain_tdata;
-    drain_tready <= armed && !(drain_gap > 0 && $urandom_range(99) < drain_gap);
+    drain_tready <= armed && !(drain_hold && drain_enable && drain_block == t_blocks - 1 && drain_beat == 511)
+                    && !(drain_gap > 0 && $urandom_range(99) < drain_gap);
   end
 
   // Trace the ports over a window of cycles
@@ -1896,13 +1900,16 @@ module tigress_ste_tb;
     if (kind != 0) reg_write(REG_FEATHER_GAIN, sweep_marker);
   endtask
 
-  // Resets swept across a register command crossing and an engine event crossing
+  // Resets swept across a register command crossing and two engine event crossings
   // The command is a W1C write of both saturation bits, whose toggle flops the
-  // engine follows two core_clk cycles later. The event is a position record
-  // taken at a chosen edge, whose count the register block samples on cfg_clk.
-  // Each reset alone and both together are held for the minimum length, and the
-  // first edge to sample them steps one core_clk cycle at a time across the
-  // crossing. +crossing=command or +crossing=event runs one of the two.
+  // engine follows two core_clk cycles later. The events are a position record
+  // taken at a chosen edge and the end of a tile, whose last drain beat is taken
+  // at a chosen edge; the register block samples both counts on cfg_clk. The
+  // resets are held for the minimum length, and the first edge to sample them
+  // steps one core_clk cycle at a time across the crossing. +crossing=command,
+  // +crossing=event or +crossing=tile runs one of them; with no +crossing the
+  // command and event crossings run, since each offset of the tile crossing
+  // takes a whole tile.
   task automatic test_reset_sweep();
     string crossing;
     string label;
@@ -1917,9 +1924,24 @@ module tigress_ste_tb;
     int last_offset;
     bit taken;
     logic [31:0] status;
+    logic [31:0] tile_count;
+    int records;
+    int tiles_taken;
+    int tiles_missed;
+    int tile_first;
+    int tile_last;
     crossing = "both";
     void'($value$plusargs("crossing=%s", crossing));
+    tile_first = -2;
+    tile_last = 2;
+    void'($value$plusargs("first_offset=%d", tile_first));
+    void'($value$plusargs("last_offset=%d", tile_last));
     watchdog_cycles = 1200000;
+    if (crossing == "tile") watchdog_cycles = 200000 + 700000 * (tile_last - tile_first + 1);
+    if (crossing != "both" && crossing != "command" && crossing != "event" && crossing != "tile") begin
+      fail($sformatf("unknown crossing %s", crossing));
+      return;
+    end
     t_id = 13;
     load_vectors();
     reset_all();
@@ -1939,7 +1961,7 @@ module tigress_ste_tb;
     if (command_latency < 5) fail($sformatf("W1C write launched only %0d cycles after its request", command_latency));
 
     // Command crossing: first reset edge from four cycles before the toggle to three after
-    if (crossing != "event") begin
+    if (crossing == "command" || crossing == "both") begin
       first_offset = -4;
       last_offset = 3;
       for (int kind = 0; kind < 3; kind++) begin
@@ -1968,7 +1990,7 @@ module tigress_ste_tb;
 
     // Event crossing: a record held on the position stream is taken at a chosen edge
     // A core reset before each record clears the patch pair left from the last release.
-    if (crossing != "command") begin
+    if (crossing == "event" || crossing == "both") begin
       first_offset = -2;
       last_offset = 1;
       for (int kind = 0; kind < 3; kind++) begin
@@ -2013,6 +2035,108 @@ module tigress_ste_tb;
       end
     end
     pos_hold = 1'b0;
+
+    // Tile crossing: the last drain beat of a tile is held on the port and taken at a chosen edge
+    // A tile ends with its last drain beat (the Tigress-STE specification, Tile
+    // sequence and throughput), TILE_COUNT counts it one core_clk edge after
+    // the beat, and the register block sets IRQ_STATUS.tile_done when its
+    // cfg_clk sample of the count changes. The rule checked: after a core_clk
+    // reset, tile_done is set exactly when the last drain beat was taken on the
+    // port, with no margin, and TILE_COUNT reads 0. With the reset first
+    // sampled at edge a, the drain port can still complete a beat at a + 1 (its
+    // valid flop is held from the port register's stage, Resets), so a beat
+    // taken at a + 1 or earlier has left the block and its tile must be
+    // counted, and a beat not taken means that the tile never ended. The take
+    // edge t is even, so a count that stood for a single core_clk cycle (from
+    // the odd edge t + 1 to the even edge t + 2) would fall between two
+    // cfg_clk samples.
+    // The window runs from a = t - 2, where the port is closed at the take and
+    // the tile does not end, to a = t + 2. The count steps at t + 1, and the
+    // tile's own clock gate gives its last edge at t + 2, two edges after the
+    // tile ends. The engine's reset forces the gate open from a + 2 and clears
+    // the count at a + 4, after its leaf stage (a + 2) and the count's clear
+    // stage (a + 3); these edges were read in rtl/block_sequencer.sv and
+    // rtl/reset_pipe.sv, and the bench judges only the ports. At a = t + 2 the
+    // gate has closed for one edge before the forced enable opens it again, so
+    // the count's clear needs edges that only the reset gives; later offsets
+    // lengthen that gap and nothing else, and each offset costs a whole tile.
+    // The tile is the smallest the engine takes (placement (0, 0) from a
+    // fallback record, 32 x 32 blocks), fed with no gaps: about 1.1 million
+    // core_clk cycles an offset at four lanes. Only the core_clk reset is
+    // swept: a cfg_clk reset clears IRQ_STATUS itself, so it shows no tile_done
+    // at any offset, and each kind would cost five more tiles. +first_offset=N and
+    // +last_offset=N change the window.
+    if (crossing == "tile") begin
+      first_offset = tile_first;
+      last_offset = tile_last;
+      tiles_taken = 0;
+      tiles_missed = 0;
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        label = $sformatf("tile, core reset at %0d", offset);
+        clear_streams();
+        pulse_core_reset();
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        setup_tile(0, 0, int'(sweep_marker), 1 << 20);
+        limit_refill(t_blocks);
+        drain_hold = 1'b1;
+        start_blocks();
+        records = pos_count;
+        push_item(ITEM_PAIR, PAIR_ZERO);
+        push_item(ITEM_PAIR, PAIR_ZERO);
+        wait_records(records + 1);
+        expect_record(records, 0, 0, 0, 0, 1'b1);
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        push_item(ITEM_WINDOWS, t_blocks);
+
+        // Wait until the last beat is offered and held
+        wait (drain_block == t_blocks - 1 && drain_beat == 511 && drain_tvalid === 1'b1);
+        reg_expect(REG_TILE_COUNT, 32'h0);
+        reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
+        @(negedge core_clk);
+        while (cycle[0] != 1'b0) @(negedge core_clk);
+        take_edge = cycle + 6;
+        assert_edge = take_edge + offset;
+        hold_done = 1'b0;
+        reset_done = 1'b0;
+        while (!(hold_done && reset_done)) begin
+          if (cycle == take_edge - 2) begin
+            drain_hold = 1'b0;
+            hold_done = 1'b1;
+          end
+          if (cycle == assert_edge - 1) begin
+            sweep_assert(0);
+            reset_done = 1'b1;
+          end
+          if (!(hold_done && reset_done)) @(negedge core_clk);
+        end
+        core_cycles(2);
+        taken = drained_blocks == t_blocks;
+        if (taken && last_drain_cycle != take_edge) begin
+          fail($sformatf("%s: last drain beat taken at %0d, not %0d", label, last_drain_cycle, take_edge));
+        end
+        if (taken) tiles_taken++;
+        else tiles_missed++;
+        sweep_present(0);
+        sweep_release(0, label);
+        reg_read(REG_IRQ_STATUS, status);
+        reg_read(REG_TILE_COUNT, tile_count);
+        $display("cycle %0d: %s: last drain beat %0s, IRQ_STATUS %01h, TILE_COUNT %0d", cycle, label,
+                 taken ? $sformatf("taken at %0d", last_drain_cycle) : "not taken", status[3:0], tile_count);
+
+        // The engine reset changed PLACE_COUNT from 1 to 0, which sets the placement bit
+        if (status[3:0] !== {3'b001, taken}) begin
+          fail($sformatf("%s: IRQ_STATUS %01h with the last drain beat %0s", label, status[3:0],
+                         taken ? "taken" : "not taken"));
+        end
+        if (tile_count !== 32'h0) fail($sformatf("%s: TILE_COUNT %0d after the engine reset", label, tile_count));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+      end
+      drain_hold = 1'b0;
+      $display("cycle %0d: tile crossing: %0d tiles ended before the reset, %0d cut off", cycle, tiles_taken, tiles_missed);
+      if (tiles_taken == 0 || tiles_missed == 0) begin
+        fail($sformatf("the tile crossing was not crossed: %0d tiles ended, %0d cut off", tiles_taken, tiles_missed));
+      end
+    end
 
     // End on a fresh engine run
     clear_streams();
