@@ -73,8 +73,7 @@
       "+test=reset_both +seed=2",
       "+test=regs",
       "+test=reset_sweep +crossing=command",
-      "+test=reset_sweep +crossing=event",
-      "+test=reset_sweep +crossing=tile"
+      "+test=reset_sweep +crossing=event"
     ]
   },
   "spec": "doc/plan.rst",

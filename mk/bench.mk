@@ -26,7 +26,15 @@ bench_judge = test "$$(grep -v -E '$(SIM_TRAILER)' $(1) | tail -n 1)" = "BENCH P
 bench_list = if [ -n "$(BENCH_RUNS)" ]; then echo "$(BENCH_RUNS)" | tr ';' '\n'; \
   else $(BENCH_JSON) '["bench"]["plusargs"]' '\n'; fi > $(BENCH_DIR)/runs.txt
 
-.PHONY: bench-verilator bench-sim
+.PHONY: bench-verilator bench-sim bench-own
+
+# Runs kept out of the sign-off's list, which holds at most 12 runs of 40 s in
+# all because gate-level simulation and the mutants repeat each many times; the
+# tile crossing takes a whole tile at each of its five offsets (about 60 s)
+BENCH_OWN_RUNS = +test=reset_sweep +crossing=tile
+
+bench-own:
+	$(MAKE) bench-verilator BENCH_RUNS='$(BENCH_OWN_RUNS)'
 
 # Build once, then run every plusargs entry of design.json from a random start state
 bench-verilator:
