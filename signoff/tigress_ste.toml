@@ -44,7 +44,7 @@ reason = "the scan chains are stitched after the floorplan, and scan_en is low i
 [frozen]
 start = "build/layout/eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the fix stage makes the RTL change since the release (the position count cleared a stage after the leaf reset) on the routed database, and the SoC's view of the block must not change"
+reason = "the fix stage makes the RTL changes since the release (the position and tile counts cleared a stage after their leaf reset) on the routed database, and the SoC's view of the block must not change"
 
 # Ports that the interface defines but the function does not need
 [[allow]]
