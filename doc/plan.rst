@@ -594,21 +594,26 @@ for changes asked for as ECOs on a released design. On the released netlist
 bounding rectangle of 426.168 x 284.040 um (121,049 um2), a notch of 170.424 x
 127.656 um (21,756 um2) and an L of 99,293 um2.
 
-The reset fault of the position count (section Verification, resets) was fixed
-after release 1.0 by that route. The RTL in rtl/ holds the fix, and
-eco/place_count_reset.patch holds the same change as a patch. The layout is
-built from the released netlist, which synthesis makes from a copy of the RTL
-with the patch taken back (byte for byte the netlist of release 1.0), and the fix
-stage of the layout flow then makes the change on the routed database: it adds
-one register in the position solver, which samples the unit's leaf reset on the
-count's clock and sits in the scan chain ahead of the first count bit, and moves
-the leaf-reset inputs of the cells that feed only ``PLACE_COUNT`` to that
-register's output (23 inputs; the shared reset buffer keeps the leaf reset).
+The reset faults of the position count and the tile count (section Resets
+against the crossings) were fixed after release 1.0 by that route. The RTL in
+rtl/ holds the fixes, and eco/place_count_reset.patch and
+eco/tile_count_reset.patch hold the same changes as patches. The layout is built
+from the released netlist, which synthesis makes from a copy of the RTL with the
+patches taken back (byte for byte the netlist of release 1.0), and the fix stage
+of the layout flow then makes the changes on the routed database. For each
+count it adds one register, which samples the unit's leaf reset on the count's
+clock and sits in the scan chain ahead of the first count bit. In the position
+solver the leaf-reset inputs of the cells that feed only ``PLACE_COUNT`` move to
+that register's output (23 inputs; the shared reset buffer keeps the leaf
+reset). In the block sequencer synthesis merged the count's clear with the start
+handshake into cells that other registers share, so each ``TILE_COUNT`` bit keeps
+its D logic and gains a NOR2 and an OA21 that hold the bit while the leaf reset
+is low and the new register is not, and clear it when the new register is low.
 Existing cells stay in place, and only the changed nets are routed again. The
 sign-off's equivalence check compares the routed netlist with the netlist that
-synthesis makes from the fixed RTL (121,998 cells), and its rtl check with the
+synthesis makes from the fixed RTL (121,773 cells), and its rtl check with the
 RTL. The new synthesis was not laid out: its structure differs widely from the
-released one's, and a layout of it (with the tile count's fix as well) missed
+released one's, and a layout of an earlier synthesis of the fixed RTL missed
 setup by 39 ps after the clock tree, with a congested channel at the spectrum
 memories.
 
@@ -792,6 +797,11 @@ contents. All runs together must stay within the bench's 40 seconds.
      - The register map, access types, interrupt and saturation flags
    * - ``+test=reset_sweep +crossing=command``
      - The reset sweep across the register command crossing (below)
+   * - ``+test=reset_sweep +crossing=event``
+     - The reset sweep across the position record's event crossing (below)
+   * - ``+test=reset_sweep +crossing=tile``
+     - The reset sweep across the end of a tile (below); an own run of ``make
+       bench-own``, outside the sign-off's list
 
 The testbench makes no use of the design's internals. The units carry their own
 assertions on the bank schedule, the refill pointer compare and the clock-gate
@@ -822,6 +832,9 @@ reset one core_clk cycle at a time across a crossing:
   flops, the engine's copy and the flag clear in every order.
 * The event crossing is a position record held on the stream and then taken at a
   chosen edge. The sweep runs from two cycles before the take to one after it.
+* The tile crossing is the last drain beat of a tile, held on the port and then
+  taken at a chosen edge, swept with a core_clk reset alone from two cycles
+  before the take to two after it.
 
 While the ports are closed the testbench offers a patch beat and, with the
 registers in reset, a register read. It fails any transfer in the cycles in which
@@ -846,15 +859,20 @@ bench run passes, the event crossing included (``+test=reset_sweep
 +crossing=event`` is in the plusargs list). The change came after release 1.0 and
 is made on its routed layout as a functional ECO (section RTL freeze).
 
-``TILE_COUNT`` has the same fault by the same reasoning: a tile that ends at edge
-a + 1 is counted at a + 2 and cleared at a + 3 by the block sequencer's leaf
-reset, so the register block can miss it. No bench run covers that offset. The
-same change in the block sequencer passed every bench run, but its ECO on the
-routed database is not exact: synthesis merged the count's clear with the start
-handshake (which reads the leaf reset too) into cells that other registers
-share, and moving the inputs of the count's own cells left 16 next-state
-functions unequal to the RTL's (sign-off equivalence check). It stays open, as
-the project's own row tile_count_reset of signoff/pending.
+``TILE_COUNT`` had the same fault by the same reasoning: a tile that ends with a
+last drain beat taken at edge a + 1 was counted at a + 2 and cleared at a + 3 by
+the block sequencer's leaf reset. It is cleared one stage later in the same way
+(``count_rst_n`` in the block sequencer), on the count's gated clock, which the
+engine reset's clock-gate force keeps running through the reset. The tile
+crossing covers it: the tile's last drain beat is held on the port and taken at
+a chosen even edge t, and a core_clk reset alone is first sampled from t - 2 to
+t + 2, one whole tile at each offset (the smallest tile, 32 x 32 blocks). After
+release ``IRQ_STATUS.tile_done`` must be set exactly when the beat was taken, and
+``TILE_COUNT`` must read 0. On the RTL without the fix it failed at offset -1
+(``IRQ_STATUS`` 2 with the last drain beat taken). It takes about 65 s, more than
+the sign-off's bench list allows beside the other runs, so it runs with ``make
+bench-own`` in the test command, and the gate-level check and the mutants do not
+repeat it.
 
 Gate level
 ~~~~~~~~~~

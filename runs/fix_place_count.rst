@@ -1,5 +1,5 @@
-Position count reset: the fix stage
-===================================
+Count resets: the fix stage
+===========================
 
 The fault
 ---------
@@ -62,7 +62,7 @@ The tile count
 --------------
 
 The same ECO on ``TILE_COUNT`` (16 targets, 50 own cells, 7 inputs moved) was
-laid out too, and sign-off's equivalence check (``--only equiv,rtl,frozen,gatesim``)
+laid out first, and sign-off's equivalence check (``--only equiv,rtl,frozen,gatesim``)
 then failed 16 of 28,145 registers: the ``TILE_COUNT`` bits. Synthesis had merged
 the count's clear with the start handshake, which reads the leaf reset as well,
 into cells that ``tile_active`` and ``sent_blocks`` share (``_160192_`` and its
@@ -70,10 +70,55 @@ inverse ``_160193_`` give leaf_rst & !(place_valid & !tile_active)), so moving
 only the count's own inputs leaves the old reset in those paths. A copy of the
 count's next-state logic taken from the new synthesis (103 cells) was exact but
 missed setup by 137 ps on the routed wires, and repairing it on estimated wires
-resized 62,485 cells of the closed layout, so it was dropped. The tile count's
-fault stays open (signoff/pending, row tile_count_reset); no bench run covers it.
-The gate-level runs of that layout passed all 24 items, which shows that the
-bench does not reach the difference.
+resized 62,485 cells of the closed layout, so it was dropped. The gate-level
+runs of that layout passed all 24 items, which shows that the bench did not
+reach the difference.
+
+The fix that stands keeps each count bit's D logic (next, the old next state)
+and wraps it, ``next' = count_rst & (next | (!leaf_rst & count))``, which holds
+the bit in the leaf reset's first cycle and clears it a stage later. Every
+register stores the value with QN as its inverse, so a bit takes a NOR2 of the
+leaf reset and its own QN and an OA21 with the new register
+``u_block_sequencer.count_rst_n`` (scripts/eco_reset_stage.tcl, proc
+eco_clear_hold; 35 cells and the register). A first version took QN as the
+value and the equivalence check found the difference (NOT-EQUIVALENT at
+``axil_rdata[0]``); with the polarity read from a register that samples an input
+port directly (D is the next value), the own equivalence check of fix.def
+against the fixed RTL (``make equiv CHECK_DEF=build/layout/fix.def``) gave
+EQUIVALENT in under a minute. The fix stage's report is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (fix_checks.rpt)
+     - Position count only
+     - Both counts
+   * - Setup WNS at SS
+     - +10.3 ps
+     - +10.3 ps
+   * - Hold WNS at FF
+     - +8.9 ps
+     - +8.9 ps
+   * - Hold buffers, resized cells
+     - 169, 59
+     - 169, 59
+   * - Router markers
+     - 0
+     - 0
+
+A version that also held the block sequencer's clock gate open while the leaf
+reset is low was built and dropped: the engine reset's clock-gate force
+(``cg_force``, the inverse of the port reset) already holds that gate open from
+before the leaf reset until after it, so the count's delayed clear finds its
+clock edge.
+
+The tile crossing of the reset sweep (``+test=reset_sweep +crossing=tile``)
+covers the fault. On the RTL without the fix it failed at offset -1::
+
+   ERROR cycle 2200473: tile, core reset at -1: IRQ_STATUS 2 with the last drain beat taken
+
+and on the fixed RTL it passed (``make bench-own``, 65 s). The run is kept out of
+the sign-off's bench list, which holds at most 12 runs of 40 s together.
 
 Sign-off of the fixed layout
 ----------------------------
