@@ -296,6 +296,8 @@ proc eco_delay_register {reset_flop reset_qn targets new_name tag} {
 }
 
 # A new cell at a location, placed for legalization
+# Its name must differ from every net's, since SPEF writes a net's inner nodes as
+# NET:N and a reader takes those of a net named like a cell for that cell's pins.
 proc eco_add_cell {master_name name x y} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL" || $master eq ""} {
@@ -339,7 +341,7 @@ proc eco_clear_hold {reset_flop target_pattern new_name tag} {
     set d_old [$d_pin getNet]
     set keep [eco_add_cell NOR2xp33_ASAP7_75t_R ${prefix}_keep_$index $tx $ty]
     set wrap [eco_add_cell OA21x2_ASAP7_75t_R ${prefix}_wrap_$index $tx $ty]
-    set keep_net [odb::dbNet_create $block ${prefix}_keep_$index]
+    set keep_net [odb::dbNet_create $block ${prefix}_kept_$index]
     set d_new [odb::dbNet_create $block ${prefix}_d_$index]
     [eco_pin $keep A] connect $leaf_net
     [eco_pin $keep B] connect [[eco_pin $target QN] getNet]
