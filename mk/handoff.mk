@@ -24,6 +24,10 @@ CHECK_VIEWS_DIR = $(BUILD)/check-views
 CHECK_VIEWS_BAD_DIR = $(BUILD)/check-views-bad
 CHECK_VIEWS_EDGES = --edge 'tile_.*' west --edge '(refill|drain)_.*' south --edge '.*' 'notch west,notch south'
 
+# Stop when the timer dropped parasitics of pins that it could not find: $(call handoff_spef_read,LOG)
+handoff_spef_read = { test -f $(1) || { echo "handoff: no log $(1)"; exit 1; }; } && ! grep -m 3 "STA-1652" $(1) \
+  || { echo "handoff: $(1): the parasitics name pins that the netlist lacks"; exit 1; }
+
 .PHONY: handoff handoff-reports handoff-views check-views check-views-bad
 
 # Build every hand-off file from the final layout
@@ -55,6 +59,7 @@ handoff: longlife
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/spef/tigress_ste_$$corner.spef \
 	    $(call pnr_run,scripts/handoff_model.tcl,$(HANDOFF_LOGS)/model_$$corner.log) \
 	    || { tail -20 $(HANDOFF_LOGS)/model_$$corner.log; exit 1; }; \
+	  $(call handoff_spef_read,$(HANDOFF_LOGS)/model_$$corner.log); \
 	  python3 scripts/handoff_lib.py $(HANDOFF_DIR)/lib/model/tigress_ste_$$corner.lib --corner $$corner \
 	    --mode $(HANDOFF_VIEW_MODE) --out $(HANDOFF_DIR)/lib/tigress_ste_$$corner.lib || exit 1; \
 	done
@@ -69,6 +74,7 @@ handoff: longlife
 	  for corner in $(HANDOFF_CORNERS); do \
 	    test -f $(HANDOFF_DIR)/work/$${mode}_$$corner.budgets.tsv -a -f $(HANDOFF_DIR)/timing/ports_$${mode}_$$corner.tsv \
 	      || { tail -20 $(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    $(call handoff_spef_read,$(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log); \
 	    python3 scripts/handoff_sdc.py constraints/$$mode.sdc --budgets $(HANDOFF_DIR)/work/$${mode}_$$corner.budgets.tsv \
 	      --longlife $(LONGLIFE_DIR)/longlife.tcl --mode $$mode --corner $$corner \
 	      --out $(HANDOFF_DIR)/sdc/tigress_ste_$${mode}_$$corner.sdc || exit 1; \
