@@ -7,11 +7,14 @@ team. The port list, the streams and the registers are in the Tigress-STE
 interface document, and the function in the Tigress-STE specification.
 
 Figures name the run that made them. "The flow run" is the layout flow at commit
-4287153 (build/layout, rebuilt from the frozen netlist of 120,044 cells; later
-commits up to the release leave the layout unchanged). Its timing closed with
-setup +10.3 ps at SS and hold +8.9 ps at FF on extracted wires (eco_checks.rpt
-of that run). "The fourth sign-off run" is the whole sign-off run on that layout,
-which measured setup +8.2 ps and hold +8.4 ps.
+4287153 (build/layout, rebuilt from the frozen netlist of 120,044 cells). Its
+timing closed with setup +10.3 ps at SS and hold +8.9 ps at FF on extracted wires
+(eco_checks.rpt of that run). "The fourth sign-off run" is the whole sign-off run
+on that layout, which measured setup +8.2 ps and hold +8.4 ps. Release 1.1 adds
+the fix stage to the same layout (39 cells, two of them scan registers, and 169
+hold buffers), with the same figures in fix_checks.rpt; its release run, the
+ninth whole sign-off run on commit 4cf8252, measured setup +8.5 ps and hold
++8.4 ps, the same IR drop and the same power (runs/signoff_release.rst).
 
 Outline and placement
 ---------------------
@@ -319,7 +322,10 @@ Scan
 Every flop is a scan flop, stitched by location into 32 chains. Chains 0 to 30
 hold the core_clk flops and chain 31 the cfg_clk flops of the register block, so
 no chain crosses a clock domain. Lengths from the stitch of the flow run
-(place.log, lines ``scan_stitch:``):
+(place.log, lines ``scan_stitch:``), with the two registers that the fix stage
+adds (``u_position_solver.count_rst_n`` and ``u_block_sequencer.count_rst_n``,
+spliced into chain 4 ahead of ``place_count[0]`` and ``tile_count[0]``), as
+``make check-scan`` read them from the final DEF:
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +333,10 @@ no chain crosses a clock domain. Lengths from the stitch of the flow run
    * - Chains
      - Clock
      - Flops each
-   * - 0 to 19, 21, 23, 24, 26 to 30
+   * - 4
+     - core_clk
+     - 902
+   * - 0 to 3, 5 to 19, 21, 23, 24, 26 to 30
      - core_clk
      - 900
    * - 20, 22, 25
@@ -337,13 +346,13 @@ no chain crosses a clock domain. Lengths from the stitch of the flow run
      - cfg_clk
      - 240
 
-The 27,897 core_clk flops and 240 cfg_clk flops make 28,137 in all. The scan
+The 27,899 core_clk flops and 240 cfg_clk flops make 28,139 in all. The scan
 ports lie on the notch's south edge within 45 um of the inner corner, ``scan_en``
 nearest the corner and then ``scan_in[n]`` and ``scan_out[n]`` in pairs by chain,
 so that both ends of each chain lie near its ports.
 
 Shift runs core_clk at 5000 ps (200 MHz) and cfg_clk, still core_clk divided by
-two, at 10,000 ps. A full load takes 900 core_clk cycles (4.5 us), in which chain
+two, at 10,000 ps. A full load takes 902 core_clk cycles (4.5 us), in which chain
 31 shifts its 240 flops on cfg_clk. In the shift constraints each port has a
 budget of 1000 ps, and ``scan_en`` is timed against both clocks. In
 functional mode ``scan_en`` must be held low, and the functional constraints fix
@@ -386,11 +395,11 @@ stage has released. The first transfer can complete in the cycle after a port's
 ready rises. After power-up, hold each reset low for at least its least time with
 both clocks running.
 
-The specification (section Resets against the crossings) records one open case.
 A ``core_rst_n`` alone that is first sampled low just as a position record is
-taken can hide that record from ``PLACE_COUNT`` and ``IRQ_STATUS.placement``,
-depending on the phase of cfg_clk. Do not count on either across an engine
-reset.
+taken, or just as a tile's last drain beat is taken, still shows that record in
+``PLACE_COUNT`` and ``IRQ_STATUS.placement``, or that tile in ``TILE_COUNT`` and
+``IRQ_STATUS.tile_done``, at every phase of cfg_clk (the specification, section
+Resets against the crossings). Release 1.0 could miss either.
 
 Hand-off views
 --------------

@@ -1,5 +1,65 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Tigress-STE, tagged ``v1.1`` on commit 4cf8252, is the layout of
+release 1.0 with the reset fixes of ``PLACE_COUNT`` and ``TILE_COUNT`` made on the
+routed database. Synthesis rebuilds the netlist of release 1.0 byte for byte from
+the RTL with the patches of eco/ taken back. The floorplan, placement,
+clock-tree, route and ECO stages then lay it out as for release 1.0, and the fix
+stage makes both changes:
+
+* ``PLACE_COUNT``: the register ``u_position_solver.count_rst_n`` samples the
+  position solver's leaf reset, and 23 inputs of the count's own cells move to
+  it.
+* ``TILE_COUNT``: the register ``u_block_sequencer.count_rst_n`` samples the
+  block sequencer's leaf reset, and each count bit's D logic gains a NOR2 and an
+  OA21 that hold the count through the leaf reset's first cycle and clear it a
+  stage later. Synthesis shares the count's clear with the start handshake, so
+  moving inputs, as for the position count, would change other registers.
+
+Both registers are scan flops on their count's clock and chain. The changed nets
+are routed again, and a repair round pads hold (169 buffers, 59 resized cells),
+with setup +10.3 ps at SS and hold +8.9 ps at FF on extracted wires and no router
+marker (fix_checks.rpt of the release build). The ports, pins and outline are
+those of release 1.0, which the sign-off's frozen check compares. The committed
+views are those of the fixed layout: the LEF abstract is unchanged, and the SS
+and FF Liberty models change in area and in the port timing of the changed
+paths.
+
+Verdict
+~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8`` ran on a
+clean clone of the release commit with an empty build folder: synthesis of both
+netlists, the layout to GDS, the hand-off views, the whole sign-off run with the
+release bars, the own checks and the hand-off reports. The sign-off run ended
+SIGNOFF PASS with 31 groups passed and nothing open, in 49 minutes of sign-off (runs/signoff_release.rst, section Release 1.1).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The tile crossing of the reset sweep (``+test=reset_sweep +crossing=tile``),
+  the bench run that covers the ``TILE_COUNT`` fix, runs in the test command
+  (``make bench-own``) and not in the sign-off's bench list, which holds 12 runs
+  of 40 s in all; so gate-level simulation and the mutants do not repeat it. It
+  sweeps a core_clk reset only, with the tile's last drain beat taken on an even
+  core_clk edge.
+* Paths through the memories are timed on their typical-only views with derates
+  of 1.177 and 0.873, so their figures are estimates.
+* The DRC deck ran on 250 of the die's 1,247 windows.
+* The Liberty views cover func mode only, and their delay arcs take the top's
+  derates. The stand-alone SDCs time the outputs 36 to 71 ps tighter than the
+  block's sign-off, which counts port budgets from a register inside the block
+  (runs/handoff.rst).
+* Six mutants survive the block bench; the specification, section Verification,
+  gives the reason for each.
+* Only the R0 orientation was signed off.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Tigress-STE is the layout of the frozen netlist (120,044 cells,
 LANES = 4) built by the flow of the release commit, tagged ``v1.0``. The views
@@ -8,7 +68,7 @@ integration notes; the LEF abstract and the SS and FF Liberty models are
 committed in views/.
 
 Verdict
--------
+~~~~~~~
 
 The whole sign-off run with ``--record`` on commit 1a52f76, whose layout and
 views the release carries, ended SIGNOFF PASS (29 groups passed, the rebuilt
@@ -18,11 +78,11 @@ runs/signoff_release.rst, with excerpts of the hand-off reports). The design
 fault below stays open in signoff/pending as the project's own row: its failing
 bench run is kept out of the sign-off's bench list, so the release bars judge
 nothing that fails. ``make signoff`` from a clean checkout of the release commit
-was not run; the clean clone of commit 1a52f76 that the test command built gave
+was not run for release 1.0; the clean clone of commit 1a52f76 that the test command built gave
 the same stage DEF files byte for byte.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * A position record that the SoC takes in the cycle in which a core_clk reset
   closes the position port is counted for one core_clk cycle only, so

@@ -215,3 +215,21 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - pass
      - L 99,293
+   * - Fix stage, both count resets, on the released netlist
+     - fix_place_count.rst
+     - fix
+     - +10.3
+     - 0
+     - +8.9
+     - 0
+     - router 0
+     - L 99,293
+   * - Ninth whole sign-off run (make signoff, release bars), release 1.1
+     - signoff_release.rst
+     - sign-off
+     - +8.5
+     - 0
+     - +8.4
+     - 0
+     - pass
+     - L 99,293

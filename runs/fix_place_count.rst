@@ -106,6 +106,14 @@ EQUIVALENT in under a minute. The fix stage's report is unchanged:
      - 0
      - 0
 
+The first whole sign-off run of this layout failed its parasitics check on 12
+of the 16 nets between a NOR2 and its OA21 (``fail SS: 12 of 191919 loaded nets
+have no or partial parasitics``), and the timer warned ``STA-1652 ... pin
+u_block_sequencer.eco_tile_count_keep_1:10 not found``. Each net had the name of
+its NOR2 cell, and SPEF writes a net's inner nodes as NET:N, so the reader took
+them for pins of that cell. The nets now have names of their own, and the
+hand-off stops on STA-1652 in a timer's log.
+
 A version that also held the block sequencer's clock gate open while the leaf
 reset is low was built and dropped: the engine reset's clock-gate force
 (``cg_force``, the inverse of the port reset) already holds that gate open from

@@ -137,3 +137,67 @@ the leaf buffers and clock gates (90 trunk nets)::
    M2 16.6 um 0.4%   M3 22.1 um 0.5%   M4 46.7 um 1.1%
    M5 341.9 um 8.1%  M6 2254.7 um 53.5%  M7 1536.1 um 36.4%
    check_trunk: PASS: 98.0% of 4218.1 um on M5 M6 M7, at least 95% required
+
+Release 1.1
+-----------
+
+Each run below is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
+THREADS=8`` on a clean clone with an empty build folder: synthesis of the RTL and
+of the released netlist, the layout to GDS with the fix stage, the hand-off views,
+the whole sign-off run with the release bars, the own checks and the hand-off
+reports.
+
+The seventh whole run, on commit fbcc778 (the position count's fix only), ended
+SIGNOFF PASS with 31 groups passed in 47 minutes of sign-off (setup +8.5 ps,
+hold +8.4 ps, power 368.6 mW, synth_cells 1.2195e+05 as printed). Its own skew check failed,
+98.7 ps at SS, because ``make signoff`` gave the skew check no parasitics and it
+estimated them from placement. Run again with ``CHECK_SPEF=build/layout/final.spef``
+on the same layout it passed with 35.4 ps at SS, 32.0 ps at TT and 30.7 ps at FF,
+so the check now reads the layout's own SPEF by default.
+
+The eighth whole run, on commit f7a707d (both fixes), failed the parasitics check
+on 12 nets of the tile count's ECO whose names clashed with their cells'
+(runs/fix_place_count.rst) and was stopped after the routing group. The 14
+other groups that had ended by then passed (lock, rebuilt, size, bench,
+placement, design, coverage, grid, lvs, electrical, slack, corners, macros,
+routing).
+
+The ninth whole run, on the release commit 4cf8252 (tag ``v1.1``), ended
+SIGNOFF PASS (2,945 s of sign-off; the whole ``make signoff``, from 22:10 to
+23:18 with the own checks and reports, took 68 minutes)::
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   figures: ... synth_cells=1.2172e+05 power_mw=368.64 period_ns=0.6896 setup_slack_ns=0.008549 hold_slack_ns=0.008392 ...
+   SIGNOFF PASS tigress_ste: 31 passed; not applicable: antenna, levels, faults
+
+Mutants: 27 of 30 caught (90%) and 17 of 20 in control logic (85%). The own
+checks of the same ``make signoff`` passed::
+
+   check_longlife: PASS: 2 SDC files carry cells 1.1235/0.9215, nets 1.05/0.95, macros 1.177/0.873, transitions 80/50 ps
+   reset_xcheck: PASS
+   check_slvt: PASS: SLVT 18322 of 187458 standard cells = 9.8%, limit 32%
+   check_trunk: PASS: 98.0% of 4218.1 um on M5 M6 M7, at least 95% required
+   check_skew: PASS: ss skew 35.4 ps within 60 ps (27947 sinks)
+   scan_flush: PASS: 32 chains, 28139 flops, 96 bits through each after its length, polarity as traced
+   eqcheck: Verdict: EQUIVALENT (the own equivalence of final.def against the RTL)
+
+Hand-off reports of this run (``make handoff-reports``)::
+
+   func SS  setup   pass  0.008549 ns, pos_ready to u_position_solver.pos_taken$_SDFF_PP0_/D
+   func SS  hold    pass  0.028589 ns, u_update_crossbar.s1_refill_words[174]$_DFF_P_/QN to ...s2_refill_words[41]$_DFFE_PP_/SI
+   func FF  hold    pass  0.008392 ns, u_update_crossbar.s1_refill_words[150]$_DFF_P_/QN to g_bank[8].u_bank_unit.drain_data[46]$_DFFE_PP_/SI
+   VDD  pass  1.3324 % (at most 2), 9.33 mV at load_slew15027 (119.313, 43.47)
+   VSS  pass  1.187 % (at most 2), 8.31 mV at clkbuf_leaf_41__032173_ (404.784, 43.74)
+
+The test command on a clean clone of the same commit (``.ci/run`` with an empty
+HOME and THREADS=4) passed in 27 minutes, the tile crossing in 48 s of it.
