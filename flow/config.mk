@@ -2,9 +2,7 @@
 # Tcl settings by stage are in flow/settings.tcl.
 
 LAYOUT_DIR ?= $(BUILD)/layout
-# The layout starts from the released netlist (the RTL without the functional
-# ECOs, which the fix stage makes on the routed database)
-NETLIST ?= $(BUILD)/synth/base$(LANES)/tigress_ste.v
+NETLIST ?= $(BUILD)/synth/lanes$(LANES)/tigress_ste.v
 LONGLIFE_DIR ?= $(BUILD)/longlife
 FLOW_SDC ?= constraints/func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $route_threads
 
-open_stage fix
+open_stage eco
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -6,7 +6,7 @@ CI_SIGNOFF = signoff run signoff/tigress_ste.toml
 .PHONY: ci ci-bench ci-early ci-layout
 
 # Run every check of a landing
-ci: CHECK_DEF = $(BUILD)/layout/fix.def
+ci: CHECK_DEF = $(BUILD)/layout/eco.def
 ci: tools-check ci-bench bench-own ci-layout check-layout check-layout-bad ci-early check-floorplan check-floorplan-bad check-longlife check-slvt equiv-layout
 	@echo "ci: PASS"
 
@@ -14,10 +14,9 @@ ci: tools-check ci-bench bench-own ci-layout check-layout check-layout-bad ci-ea
 ci-bench:
 	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_DIR)/bench
 
-# Lay out the full design through detailed routing, the ECO on it and the
-# functional ECOs of the fix stage; the layout starts from the released netlist
-ci-layout: synth synth-base
-	$(MAKE) fix
+# Lay out the full design through detailed routing and the ECO on it
+ci-layout: synth
+	$(MAKE) eco
 
 # Hold the placed design to its constraints in both modes
 ci-early: ci-layout

@@ -12,18 +12,16 @@ inputs_place = $(LAYOUT_DIR)/floorplan.odb flow/place.tcl scripts/scan_stitch.tc
 inputs_cts = $(LAYOUT_DIR)/place.odb flow/cts.tcl scripts/clock_trunk.tcl $(LAYOUT_COMMON)
 inputs_route = $(LAYOUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_COMMON)
 inputs_eco = $(LAYOUT_DIR)/route.odb flow/eco.tcl $(LAYOUT_COMMON)
-inputs_fix = $(LAYOUT_DIR)/eco.odb flow/fix.tcl scripts/eco_reset_stage.tcl $(ECO_PATCHES) $(LAYOUT_COMMON)
-inputs_final = $(LAYOUT_DIR)/fix.odb flow/finish.tcl $(LAYOUT_COMMON)
+inputs_final = $(LAYOUT_DIR)/eco.odb flow/finish.tcl $(LAYOUT_COMMON)
 inputs_gds = $(LAYOUT_DIR)/final.def scripts/merge_gds.py $(CELL_GDS) $(KLAYOUT_TECH) $(LAYOUT_COMMON)
 
-.PHONY: floorplan place cts route eco fix gds layout check-floorplan check-floorplan-bad check-layout check-layout-bad \
+.PHONY: floorplan place cts route eco gds layout check-floorplan check-floorplan-bad check-layout check-layout-bad \
   layout-picture FORCE
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/eco.odb
-fix: $(LAYOUT_DIR)/fix.odb
 gds: $(LAYOUT_DIR)/final.gds
 layout: gds check-floorplan layout-picture
 
@@ -34,14 +32,13 @@ $(LAYOUT_DIR)/%.inputs: FORCE
 	@{ echo "netlist $(NETLIST) sdc $(FLOW_SDC)"; sha256sum $(inputs_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $* changed"; fi
 
-# The released netlist is synthesized when missing; the floorplan reruns only if its content changed
+# The netlist is synthesized when missing; the floorplan reruns only if its content changed
 $(LAYOUT_DIR)/floorplan.inputs: $(NETLIST)
 $(LAYOUT_DIR)/place.inputs: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/cts.inputs: $(LAYOUT_DIR)/place.odb
 $(LAYOUT_DIR)/route.inputs: $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_DIR)/eco.inputs: $(LAYOUT_DIR)/route.odb
-$(LAYOUT_DIR)/fix.inputs: $(LAYOUT_DIR)/eco.odb
-$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/fix.odb
+$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/eco.odb
 $(LAYOUT_DIR)/gds.inputs: $(LAYOUT_DIR)/final.def
 
 # The DEF comes with each stage's database
@@ -50,7 +47,6 @@ $(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/place.odb ;
 $(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.odb ;
 $(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.odb ;
 $(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.odb ;
-$(LAYOUT_DIR)/fix.def: $(LAYOUT_DIR)/fix.odb ;
 
 # Run one stage script; on failure show the end of its log
 layout_stage = $(call pnr_run,flow/$(1).tcl,$(LAYOUT_DIR)/$(1).log) || { tail -25 $(LAYOUT_DIR)/$(1).log; exit 1; }
@@ -72,9 +68,6 @@ $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.inputs
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
 	$(call layout_stage,eco)
 
-$(LAYOUT_DIR)/fix.odb: $(LAYOUT_DIR)/fix.inputs
-	$(call layout_stage,fix)
-
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.inputs
 	$(call layout_stage,finish)
 
@@ -94,9 +87,9 @@ check-floorplan-bad: $(LAYOUT_DIR)/place.def
 	@if $(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/bad_rotated.def --lefs $(LAYOUT_LEFS); then \
 	  echo "check_floorplan passed a rotated memory"; exit 1; else echo "check_floorplan failed the rotated memory, as it must"; fi
 
-# Gate of the routed layout on the fix stage's report; the layout itself is not a prerequisite
+# Gate of the routed layout on the ECO stage's report; the layout itself is not a prerequisite
 check-layout:
-	$(LAYOUT_PYTHON) scripts/check_layout.py --report $(LAYOUT_DIR)/fix_checks.rpt --pending signoff/pending
+	$(LAYOUT_PYTHON) scripts/check_layout.py --report $(LAYOUT_DIR)/eco_checks.rpt --pending signoff/pending
 
 # The gate must pass a clean report, fail a faulty one, and take a miss only where the pending list names it
 LAYOUT_CASES = tests/cases/check_layout

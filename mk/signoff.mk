@@ -3,7 +3,7 @@
 .PHONY: signoff signoff-run
 
 # Rebuild the level from its sources and judge it
-signoff: synth synth-base
+signoff: synth
 	$(MAKE) gds
 	$(MAKE) handoff HANDOFF_REPORTS=0
 	$(MAKE) signoff-run checks equiv CHECK_DEF=$(BUILD)/layout/final.def

@@ -3,9 +3,6 @@
 LONGLIFE_DIR = $(BUILD)/longlife
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_NETLIST = $(BUILD)/synth/tigress_ste.v
-# Functional ECOs on the released layout, oldest first: each is the RTL change
-# as a patch, which the layout's base netlist leaves out and the fix stage adds
-ECO_PATCHES = eco/place_count_reset.patch eco/tile_count_reset.patch
 SLVT_MAX_SHARE ?= 0.32
 comma := ,
 
@@ -13,16 +10,13 @@ comma := ,
 
 include tools/synth.mk
 
-.PHONY: synth synth-base synth-counts longlife
+.PHONY: synth synth-counts longlife
 
 # Derive the long-life set-up and the kit lists
 longlife: $(LONGLIFE_DIR)/longlife.tcl
 
 $(LONGLIFE_DIR)/longlife.tcl $(LONGLIFE_DIR)/kit.mk &: scripts/derive_longlife.py design.json signoff/tigress_ste.limits.toml
 	python3 scripts/derive_longlife.py --out $(LONGLIFE_DIR)
-
-# The released netlist that the layout starts from
-synth-base: $(SYNTH_BASE_DIR)/tigress_ste.v
 
 # Publish the netlist of the chosen LANES value where sign-off reads it
 synth: $(SYNTH_LANES_DIR)/tigress_ste.v

@@ -3,9 +3,10 @@
 """Writes the floorplan script of tigress_ste from the synthesized netlist.
 
 The outline is an L: a 3:2 rectangle whose northeast corner (40% of the width by
-45% of the height) belongs to another block. Its area is set so that standard
-cells and macros fill 62% of the L. Macros stand in column pairs whose pin edges
-face a shared channel.
+45% of the height) belongs to another block. The rectangle was sized at RTL
+freeze so that standard cells and macros filled 62% of the L, and is frozen
+since: the script keeps it and reports the utilization of the netlist given.
+Macros stand in column pairs whose pin edges face a shared channel.
 """
 
 import argparse
@@ -16,6 +17,9 @@ from pathlib import Path
 
 UTILIZATION = 0.62
 ASPECT = 1.5
+# The frozen outline (um), sized at RTL freeze from the released netlist at 62%
+# utilization; the SoC's floorplan and the block's LEF view rest on it
+FROZEN_DIE = (426.168, 284.040)
 NOTCH_WIDTH = 0.40
 NOTCH_HEIGHT = 0.45
 
@@ -138,11 +142,9 @@ def main():
         sys.exit(f"floorplan: row, patch and spectrum memories are {len(rows)}, {len(patches)}, {len(spectra)}")
     print(f"floorplan: {len(instances)} cells, standard cells {cell_area:.1f} um2, macros {macro_area:.1f} um2")
 
-    # Size the L at the target utilization
+    # Keep the frozen outline; the L's share at the target utilization is reported beside it
+    die_w, die_h = FROZEN_DIE
     l_area = (cell_area + macro_area) / UTILIZATION
-    height = math.sqrt(l_area / (ASPECT * (1 - NOTCH_WIDTH * NOTCH_HEIGHT)))
-    die_h = snap_up(height, DIE_GRID)
-    die_w = snap_up(ASPECT * height, DIE_GRID)
     notch_w = snap_down(NOTCH_WIDTH * die_w, DIE_GRID)
     notch_h = snap_down(NOTCH_HEIGHT * die_h, DIE_GRID)
     notch_x = die_w - notch_w
@@ -150,7 +152,8 @@ def main():
     l_real = die_w * die_h - notch_w * notch_h
     utilization = (cell_area + macro_area) / l_real
     print(f"floorplan: die {die_w:.3f} x {die_h:.3f} um, notch {notch_w:.3f} x {notch_h:.3f} um, "
-          f"L {l_real:.0f} um2, utilization {100 * utilization:.1f}%")
+          f"L {l_real:.0f} um2, utilization {100 * utilization:.1f}% (an L of {l_area:.0f} um2 would give "
+          f"{100 * UTILIZATION:.0f}%)")
 
     # Bank array: eight column pairs along the south edge, flush east
     bank_w, bank_h = sizes[BANK]

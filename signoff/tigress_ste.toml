@@ -39,13 +39,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the floorplan, and scan_en is low in functional operation"
 
-# The functional ECOs of the fix stage change logic on the routed layout of
-# the released netlist; its ports, pins and outline stay as they were
-[frozen]
-start = "build/layout/eco.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the fix stage makes the RTL changes since the release (the position and tile counts cleared a stage after their leaf reset) on the routed database, and the SoC's view of the block must not change"
-
 # Ports that the interface defines but the function does not need
 [[allow]]
 what = "constant_output"
