@@ -6,19 +6,14 @@ SYNTH_EFFORT ?= high
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_LANES_DIR = $(BUILD)/synth/lanes$(LANES)
 
-SYNTH_BASE_DIR = $(BUILD)/synth/base$(LANES)
-reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
-
-# Synthesize a copy of the RTL into a folder, with the patches given taken back
+# Synthesize a copy of the RTL into a folder
 # A constraint that fails is only a warning to the tool, so the run fails on any such warning.
-# $(call synth_recipe,DIR,PATCHES TAKEN BACK)
+# $(call synth_recipe,DIR)
 define synth_recipe
 	@mkdir -p $(1)
 	rm -rf $(1)/src
 	mkdir -p $(1)/src
 	cp --parents $(RTL_FILES) $(1)/src/
-	for patch in $(2); do patch -R -p1 -s -d $(1)/src < $$patch \
-	  || { echo "synthesis: $$patch does not come off the RTL"; exit 1; }; done
 	@echo "synthesis: LANES=$(LANES), log in $(1)/synth.log"
 	LONGLIFE_DIR=$(abspath $(LONGLIFE_DIR)) $(SYNTH_CMD) --run-record $(1)/run.json \
 	  tools/synth.tcl top=tigress_ste "files=$(addprefix $(1)/src/,$(RTL_FILES))" \
@@ -34,9 +29,5 @@ endef
 
 # The netlist of the RTL for one LANES value, which sign-off and the equivalence check read
 $(SYNTH_LANES_DIR)/tigress_ste.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(LONGLIFE_DIR)/longlife.tcl
-	$(call synth_recipe,$(SYNTH_LANES_DIR),)
+	$(call synth_recipe,$(SYNTH_LANES_DIR))
 
-# The netlist of the released RTL, with the functional ECOs taken back, in reverse
-# order, which the layout starts from
-$(SYNTH_BASE_DIR)/tigress_ste.v: $(RTL_FILES) $(ECO_PATCHES) $(SYNTH_SDC) tools/synth.tcl $(LONGLIFE_DIR)/longlife.tcl
-	$(call synth_recipe,$(SYNTH_BASE_DIR),$(call reverse,$(ECO_PATCHES)))
