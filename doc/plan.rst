@@ -293,16 +293,107 @@ rules exclude.
 Hazard window. The window is fixed at the two cycles after arbitration because the
 lane updates never wait.
 
-Clock gating. Each bank group (eight banks) has a clock gate, enabled while any
-operation is in its banks' pipelines, in the crossbar stages for its quads or
-waiting in its registers. Each lane has a clock gate, enabled while a tile is
-active or its pipeline holds a beat. The correlator, the solver, the tile row
-buffer and the block sequencer have one each. Every enable comes straight from
-a flop beside its gate, which is set one cycle ahead whenever a register behind
-the gate may need the next edge and is forced on while the domain is in reset,
-so that a synchronous reset reaches the gated registers (see Resets). Registers
-that must hold during a stall have load enables of their own, so an extra edge
-changes nothing.
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is a ``clock_gate`` wrapper around the kit's ICG. Its enable
+comes from a flop beside the gate, which is set one cycle ahead whenever a
+register or memory behind the gate may need the next edge, and is forced on
+while the domain is in reset (``cg_force``), so that a synchronous reset reaches
+the gated registers (see Resets). ``scan_en`` drives the test enable of every
+gate, so shift clocks every flop. In capture the gates follow their enable
+flops, which the scan load sets like any other flop. Apart from the drain data
+register's, a gate may open on an edge that nothing needs, never the other way
+round, and each gate has an assertion that the work behind it never meets a
+closed gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Behind it
+     - Enable flop set when, in the cycle before
+   * - Bank group
+     - 4
+     - The control registers of eight banks, and the valid flops of crossbar stage 2 for their quads
+     - Any operation in the group's banks, in crossbar stage 1 or 2 for its quads, or entering stage 1
+   * - Bank memory
+     - 32
+     - The bank's 256x64 memory
+     - A lane update in crossbar stage 2, an operation in the accumulate stage, a drain read arriving or waiting
+   * - Bank arbitrate stage
+     - 32
+     - ``arb_addr``, ``arb_word``
+     - A lane update for the bank in crossbar stage 1
+   * - Bank accumulate stage
+     - 32
+     - ``acc_read``, ``acc_forward``, ``acc_addr``, ``acc_word``
+     - A lane update in crossbar stage 2, or a refill word arriving or waiting
+   * - Bank write-back stage
+     - 32
+     - ``wb_addr``, ``wb_sum``, ``wb_carry``
+     - A lane update in the arbitrate stage, or a refill granted
+   * - Bank drain data
+     - 32
+     - ``drain_data``
+     - A drain read granted
+   * - Crossbar request
+     - 1
+     - ``req_seg``, ``req_addr``, ``req_words``
+     - Lane 0 holds a result (the gate reads the lane's valid flop)
+   * - Crossbar stage 1, lane words
+     - 1
+     - ``s1_lane_addr``, ``s1_lane_words``
+     - A lane request taken
+   * - Crossbar stage 1, refill words
+     - 1
+     - ``s1_refill_addr``, ``s1_refill_words``
+     - A refill beat taken (the gate reads the refill port's valid and ready flops)
+   * - Crossbar stage 2 of a quad
+     - 8
+     - ``s2_lane_addr``, ``s2_lane_words``, ``s2_drain_addr`` of the quad
+     - A lane request for the quad's banks, or a drain read of the quad, entering stage 1 (the flop runs on the free clock, because the group gate opens only in that cycle)
+   * - Halo memory
+     - 2
+     - One of the row buffer's two 256x128 halo memories
+     - A tile active with the head beat in the first or last row of a window or one beat before either, for the column's parity or at a window's last beat
+   * - Lane
+     - 4
+     - A blend lane
+     - A tile active or a beat in the lane's pipeline
+   * - Unit
+     - 4
+     - Correlator, solver, row buffer, block sequencer
+     - Work in the unit
+
+The gates of the banks and of crossbar stage 2 take the free clock beside the
+group gate, and each waits for the group gate's enable as well as its own
+flop, so that every register is one gate below the root. Their enable flops
+are low whenever the group gate is closed, so the extra term changes nothing
+in operation; it keeps the gates shut whatever a scan load leaves in those
+flops.
+
+A stage behind its own gate loads as a whole, so no field of an earlier
+operation survives into a later one. The accumulate stage's gate opens for a
+waiting refill word, which is a superset of the refill grant, so the stage loads
+on every grant; on a cycle that it loads without a grant, the accumulate stage's
+valid flop stays low and the loaded fields are never read. A lane update of
+word A that arbitrates in cycle t is followed by a refill of word B granted in
+t + 2: the stage loads again in t + 2 with ``acc_read`` low, so B is written as
+its refill word alone. The drain data register must hold its word until the collection takes it, so
+its gate opens exactly on a granted drain read and never on a spare edge. The
+memory gate opens in the cycle of every access: its
+flop covers the write-back of the operation in the accumulate stage, the read of
+the lane update in crossbar stage 2, and a drain read that arrives or waits. A
+memory that keeps its clock stopped keeps its last read data, which the design
+never reads, because it takes read data only in the cycle after a read.
+
+The window FIFO memory of the row buffer is written or read in nearly every
+cycle of a tile and stays on the row buffer's gate. The refill port register
+loads on every edge, because the port's valid comes in the same cycle as its
+data. The bank update keeps its six-cycle bound, its hazard window and its
+forwarding.
 
 .. include:: protocol_check.rst
 

@@ -1,7 +1,11 @@
 // Bank unit
 module bank_unit (
   input  logic        clk,
+  input  logic        core_clk,
+  input  logic        group_enable,
   input  logic        rst_n,
+  input  logic        cg_force,
+  input  logic        scan_en,
 
   // Crossbar stage 2 and the lookahead from stage 1
   input  logic        lane_valid,
@@ -62,6 +66,23 @@ module bank_unit (
   logic        drain_pending;
   logic        drain_read;
 
+  // Stage and memory clock gates
+  logic        arb_gate_enable;
+  logic        acc_gate_enable;
+  logic        wb_gate_enable;
+  logic        drain_gate_enable;
+  logic        mem_gate_enable;
+  logic        arb_gate_on;
+  logic        acc_gate_on;
+  logic        wb_gate_on;
+  logic        drain_gate_on;
+  logic        mem_gate_on;
+  logic        arb_clk;
+  logic        acc_clk;
+  logic        wb_clk;
+  logic        drain_clk;
+  logic        mem_clk;
+
   // Memory port
   logic        mem_enable;
   logic [7:0]  mem_addr;
@@ -87,9 +108,12 @@ module bank_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge arb_clk) begin
     arb_addr <= lane_addr;
     arb_word <= lane_word;
+  end
+
+  always_ff @(posedge clk) begin
     if (drain_valid) begin
       drain_wait_addr <= drain_addr;
     end
@@ -106,7 +130,7 @@ module bank_unit (
   assign mem_addr = wb_valid ? wb_addr : (arb_valid ? arb_addr : drain_wait_addr);
 
   sram_256x64 u_sram (
-    .clk        (clk),
+    .clk        (mem_clk),
     .enable     (mem_enable),
     .write      (wb_valid),
     .address    (mem_addr),
@@ -128,7 +152,7 @@ module bank_unit (
   // A refill adds its word to zero in place of a separate bypass, which keeps a
   // multiplexer off the path from the read data. Each select has four copies,
   // one for every 16 bits of the word, to keep its load small.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acc_clk) begin
     acc_forward <= {4{arb_valid & acc_valid & (acc_addr == arb_addr)}};
     acc_read <= {4{arb_valid & ~(acc_valid & (acc_addr == arb_addr))}};
     acc_addr <= arb_valid ? arb_addr : refill_addr;
@@ -158,7 +182,7 @@ module bank_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge wb_clk) begin
     wb_addr <= acc_addr;
     wb_sum <= acc_sum;
     wb_carry <= {acc_carry[3], {3{acc_carry[2]}}, acc_carry[1], {3{acc_carry[0]}}};
@@ -196,11 +220,64 @@ module bank_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_read) begin
-      drain_data <= mem_read_data;
-    end
+  always_ff @(posedge drain_clk) begin
+    drain_data <= mem_read_data;
   end
+
+  // Enable each stage and memory gate a cycle ahead
+  // A stage's gate opens for every operation that the stage takes next; the
+  // accumulate gate also opens for a refill word that is not yet granted, and
+  // the stage's valid flop stays low after such an edge. The gates take the
+  // free clock beside the group gate, so that the bank's registers sit one gate
+  // below the root, and each also waits for the group gate's enable.
+  always_ff @(posedge clk) begin
+    arb_gate_enable <= cg_force | lane_soon;
+    acc_gate_enable <= cg_force | lane_valid | refill_valid | (refill_wait & ~refill_go);
+    wb_gate_enable <= cg_force | arb_valid | refill_go;
+    drain_gate_enable <= cg_force | drain_go;
+    mem_gate_enable <= cg_force | lane_valid | acc_valid | drain_valid | (drain_wait & ~drain_go);
+  end
+
+  assign arb_gate_on = arb_gate_enable & group_enable;
+  assign acc_gate_on = acc_gate_enable & group_enable;
+  assign wb_gate_on = wb_gate_enable & group_enable;
+  assign drain_gate_on = drain_gate_enable & group_enable;
+  assign mem_gate_on = mem_gate_enable & group_enable;
+
+  clock_gate u_arb_gate (
+    .clk         (core_clk),
+    .enable      (arb_gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (arb_clk)
+  );
+
+  clock_gate u_acc_gate (
+    .clk         (core_clk),
+    .enable      (acc_gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  clock_gate u_wb_gate (
+    .clk         (core_clk),
+    .enable      (wb_gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (wb_clk)
+  );
+
+  clock_gate u_drain_gate (
+    .clk         (core_clk),
+    .enable      (drain_gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  clock_gate u_mem_gate (
+    .clk         (core_clk),
+    .enable      (mem_gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (mem_clk)
+  );
 
   // Keep the group clock running while any operation is here
   // The event flops need one more edge to fall, or the gated clock would hold them high
@@ -223,6 +300,11 @@ module bank_unit (
       refill_overrun: assert (!(refill_valid && refill_wait && !refill_go));
       drain_overrun: assert (!(drain_valid && drain_wait && !drain_go));
       early_take: assert (!(drain_take && !drain_full));
+      memory_gate_open: assert (!mem_enable || mem_gate_on);
+      arb_gate_open: assert (!lane_valid || arb_gate_on);
+      acc_gate_open: assert (!(arb_valid || refill_go) || acc_gate_on);
+      wb_gate_open: assert (!acc_valid || wb_gate_on);
+      drain_gate_open: assert (!drain_read || drain_gate_on);
     end
   end
 

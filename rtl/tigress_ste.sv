@@ -128,6 +128,7 @@ module tigress_ste #(
 
   // Bank channels
   logic [3:0]    bank_group_clk;
+  logic [3:0]    bank_group_enable;
   logic [31:0]   bk_lane_valid;
   logic [31:0]   bk_lane_soon;
   logic [255:0]  bk_lane_addr;
@@ -319,6 +320,7 @@ module tigress_ste #(
     .drain_tlast      (drain_tlast),
     .drain_tready     (drain_tready),
     .bank_group_clk   (bank_group_clk),
+    .bank_group_enable (bank_group_enable),
     .bk_lane_valid    (bk_lane_valid),
     .bk_lane_soon     (bk_lane_soon),
     .bk_lane_addr     (bk_lane_addr),
@@ -338,7 +340,11 @@ module tigress_ste #(
   for (genvar b = 0; b < 32; b++) begin : g_bank
     bank_unit u_bank_unit (
       .clk            (bank_group_clk[b / 8]),
+      .core_clk       (core_clk),
+      .group_enable   (bank_group_enable[b / 8]),
       .rst_n          (core_rst_dist_n),
+      .cg_force       (core_cg_force),
+      .scan_en        (scan_en),
       .lane_valid     (bk_lane_valid[b]),
       .lane_soon      (bk_lane_soon[b]),
       .lane_addr      (bk_lane_addr[8*b +: 8]),

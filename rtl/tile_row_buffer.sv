@@ -38,6 +38,11 @@ module tile_row_buffer #(
   logic         rst_leaf_n;
   logic         gclk;
   logic         gate_enable;
+  logic         halo_region_next;
+  logic         halo_even_gate_enable;
+  logic         halo_odd_gate_enable;
+  logic         halo_even_clk;
+  logic         halo_odd_clk;
   logic         stage_load;
 
   // Input side
@@ -159,6 +164,8 @@ module tile_row_buffer #(
     end
     if (rst_leaf_n === 1'b1 && reset_seen) begin
       gate_covers_beats: assert (gate_enable | ~(head_valid | s0_valid));
+      halo_even_gate_open: assert (halo_even_gate_enable | ~((halo_read | halo_write) & ~out_col[0]));
+      halo_odd_gate_open: assert (halo_odd_gate_enable | ~((halo_read | halo_write) & out_col[0]));
     end
   end
 
@@ -306,8 +313,34 @@ module tile_row_buffer #(
   assign halo_write = enter & head_row_last & (out_row != tp_nby - 6'd1);
   assign halo_address = {out_col[5:1], out_beat[2:0]};
 
+  // Gate each halo memory's clock
+  // The head beat moves by at most one a cycle, so the memory can be reached in
+  // the next cycle only from the first or last row of a window or the beat
+  // before it; the column, and with it the memory, changes only after a
+  // window's last beat.
+  assign halo_region_next = (out_beat <= 9'd7) | (out_beat >= 9'd503);
+
+  always_ff @(posedge clk) begin
+    halo_even_gate_enable <= cg_force | (tile_active & halo_region_next & (~out_col[0] | out_block_end));
+    halo_odd_gate_enable <= cg_force | (tile_active & halo_region_next & (out_col[0] | out_block_end));
+  end
+
+  clock_gate u_halo_even_gate (
+    .clk         (clk),
+    .enable      (halo_even_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (halo_even_clk)
+  );
+
+  clock_gate u_halo_odd_gate (
+    .clk         (clk),
+    .enable      (halo_odd_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (halo_odd_clk)
+  );
+
   sram_256x128 u_halo_even (
-    .clk        (clk),
+    .clk        (halo_even_clk),
     .enable     ((halo_read | halo_write) & ~out_col[0]),
     .write      (halo_write),
     .address    (halo_address),
@@ -316,7 +349,7 @@ module tile_row_buffer #(
   );
 
   sram_256x128 u_halo_odd (
-    .clk        (clk),
+    .clk        (halo_odd_clk),
     .enable     ((halo_read | halo_write) & out_col[0]),
     .write      (halo_write),
     .address    (halo_address),

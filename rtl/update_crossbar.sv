@@ -47,6 +47,7 @@ module update_crossbar #(
 
   // Bank units
   output logic [3:0]            bank_group_clk,
+  output logic [3:0]            bank_group_enable,
   output logic [31:0]           bk_lane_valid,
   output logic [31:0]           bk_lane_soon,
   output logic [255:0]          bk_lane_addr,
@@ -127,6 +128,12 @@ module update_crossbar #(
   logic                 skid_last;
 
   // Clock gating
+  logic                 req_gate_enable;
+  logic                 s1_lane_gate_enable;
+  logic                 s1_refill_gate_enable;
+  logic                 req_clk;
+  logic                 s1_lane_clk;
+  logic                 s1_refill_clk;
   logic [3:0]           group_request;
   logic [3:0]           group_need;
   logic [3:0]           group_enable;
@@ -217,7 +224,7 @@ module update_crossbar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge req_clk) begin
     req_seg <= head_beat[SEG_BITS-1:0];
     req_addr <= {head_seq[1:0], head_beat[SEG_BITS+5:SEG_BITS]};
     req_words <= head_words;
@@ -261,13 +268,51 @@ module update_crossbar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s1_lane_clk) begin
     s1_lane_addr <= req_addr;
     s1_lane_words <= req_words;
+  end
+
+  always_ff @(posedge s1_refill_clk) begin
     s1_refill_addr <= {refill_seq[1:0], refill_beats[8:3]};
     s1_refill_words <= refill_port_data;
+  end
+
+  always_ff @(posedge clk) begin
     s1_drain_addr <= dr_addr;
   end
+
+  // Gate the request and stage 1 word registers
+  // The request gate reads lane 0's valid flop and the refill gate the port
+  // flops, which are set a cycle ahead of every load behind them; the refill
+  // port's pins stay off the gate's enable.
+  assign req_gate_enable = lr_valid | cg_force;
+  assign s1_refill_gate_enable = refill_take | cg_force;
+
+  always_ff @(posedge clk) begin
+    s1_lane_gate_enable <= cg_force | lane_take;
+  end
+
+  clock_gate u_req_gate (
+    .clk         (clk),
+    .enable      (req_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (req_clk)
+  );
+
+  clock_gate u_s1_lane_gate (
+    .clk         (clk),
+    .enable      (s1_lane_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (s1_lane_clk)
+  );
+
+  clock_gate u_s1_refill_gate (
+    .clk         (clk),
+    .enable      (s1_refill_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (s1_refill_clk)
+  );
 
   // Load stage 2 in each quad's channel
   for (genvar q = 0; q < 8; q++) begin : g_quad
@@ -279,6 +324,8 @@ module update_crossbar #(
     logic [255:0]         s2_refill_words;
     logic                 s2_drain_valid;
     logic [7:0]           s2_drain_addr;
+    logic                 s2_gate_enable;
+    logic                 s2_clk;
 
     always_ff @(posedge bank_group_clk[q/2]) begin
       if (!leaf_rst_n) begin
@@ -295,10 +342,33 @@ module update_crossbar #(
     // Copy the lane words and drain address into every quad's channel
     // The eight copies are equal on purpose: each is placed beside its quad and
     // must be kept as a register of its own by the synthesis.
-    always_ff @(posedge bank_group_clk[q/2]) begin
+    always_ff @(posedge s2_clk) begin
       s2_lane_addr <= s1_lane_addr;
       s2_lane_words <= s1_lane_words;
       s2_drain_addr <= s1_drain_addr;
+    end
+
+    // Open the quad's gate for a lane request or drain read entering stage 1
+    // The gate and its enable flop run on the free clock beside the group gate,
+    // whose enable the gate also waits for.
+    always_ff @(posedge clk) begin
+      s2_gate_enable <= cg_force
+                      | (req_valid & (req_seg[SEG_BITS-1 -: 3] == 3'(q)))
+                      | (dr_valid & (dr_quad == 3'(q)));
+    end
+
+    clock_gate u_s2_gate (
+      .clk         (clk),
+      .enable      (s2_gate_enable & group_enable[q/2]),
+      .test_enable (scan_en),
+      .gated_clk   (s2_clk)
+    );
+
+    // Check that no stage 1 word waits on a closed gate
+    always_ff @(posedge clk) begin
+      if (leaf_rst_n === 1'b1 && reset_seen) begin
+        s2_gate_covers_words: assert ((s2_gate_enable & group_enable[q/2]) | ~((|s1_lane_bank[4*q +: 4]) | s1_drain_quad[q]));
+      end
     end
 
     // Hold the refill word until its banks grant it
@@ -346,6 +416,8 @@ module update_crossbar #(
       group_enable[g] <= group_request[g];
     end
 
+    assign bank_group_enable[g] = group_enable[g];
+
     clock_gate u_group_gate (
       .clk         (clk),
       .enable      (group_enable[g]),
@@ -358,6 +430,15 @@ module update_crossbar #(
       if (leaf_rst_n === 1'b1 && reset_seen) begin
         group_covers_work: assert (group_enable[g] | ~group_need[g]);
       end
+    end
+  end
+
+  // Check that no request or stage 1 word waits on a closed gate
+  always_ff @(posedge clk) begin
+    if (leaf_rst_n === 1'b1 && reset_seen) begin
+      req_gate_covers_take: assert (req_gate_enable | ~lane_take);
+      s1_lane_gate_covers_request: assert (s1_lane_gate_enable | ~req_valid);
+      s1_refill_gate_covers_beat: assert (s1_refill_gate_enable | ~refill_take);
     end
   end
 
