@@ -73,6 +73,7 @@ module bank_tb;
   logic                 refill_restarted;
   logic                 lane_advance;
   logic [3:0]           bank_group_clk;
+  logic [3:0]           bank_group_enable;
   logic [31:0]          bk_lane_valid;
   logic [31:0]          bk_lane_soon;
   logic [255:0]         bk_lane_addr;
@@ -96,6 +97,11 @@ module bank_tb;
   logic [31:0]          bank_drain_pending;
   logic [31:0]          bank_drain_go;
   logic [31:0]          bank_refill_go;
+  logic [31:0]          bank_arb_valid;
+  logic [31:0]          bank_arb_before [2];
+  logic [31:0]          bank_gates_open;
+  logic [7:0]           quad_gate_open;
+  logic [3:0]           force_history = '0;
 
   reset_pipe u_reset (
     .clk        (clk),
@@ -180,6 +186,7 @@ module bank_tb;
     .drain_tlast      (drain_tlast),
     .drain_tready     (drain_tready),
     .bank_group_clk   (bank_group_clk),
+    .bank_group_enable (bank_group_enable),
     .bk_lane_valid    (bk_lane_valid),
     .bk_lane_soon     (bk_lane_soon),
     .bk_lane_addr     (bk_lane_addr),
@@ -198,7 +205,11 @@ module bank_tb;
   for (genvar b = 0; b < 32; b++) begin : g_bank
     bank_unit u_bank (
       .clk            (bank_group_clk[b/8]),
+      .core_clk       (clk),
+      .group_enable   (bank_group_enable[b/8]),
       .rst_n          (dist_rst_n),
+      .cg_force       (cg_force),
+      .scan_en        (scan_en),
       .lane_valid     (bk_lane_valid[b]),
       .lane_soon      (bk_lane_soon[b]),
       .lane_addr      (bk_lane_addr[8*b +: 8]),
@@ -218,12 +229,19 @@ module bank_tb;
 
     assign bank_wb_valid[b] = u_bank.wb_valid;
     assign bank_wb_addr[b] = u_bank.wb_addr;
-    assign bank_forward[b] = u_bank.acc_valid & u_bank.acc_forward;
+    assign bank_forward[b] = u_bank.acc_valid & u_bank.acc_forward[0];
     assign bank_refill_wait[b] = u_bank.refill_wait;
     assign bank_drain_wait[b] = u_bank.drain_wait;
     assign bank_drain_pending[b] = u_bank.drain_pending;
     assign bank_drain_go[b] = u_bank.drain_go;
     assign bank_refill_go[b] = u_bank.refill_go;
+    assign bank_arb_valid[b] = u_bank.arb_valid;
+    assign bank_gates_open[b] = u_bank.mem_gate_on & u_bank.arb_gate_on & u_bank.acc_gate_on
+                              & u_bank.wb_gate_on & u_bank.drain_gate_on;
+  end
+
+  for (genvar q = 0; q < 8; q++) begin : g_quad
+    assign quad_gate_open[q] = u_crossbar.g_quad[q].s2_gate_enable & bank_group_enable[q/2];
   end
 
   // Hash a key into 32 pseudo-random bits
@@ -342,6 +360,7 @@ module bank_tb;
   int     weight_events_seen = 0;
   longint tile_start_cycle = 0;
   int     forwards = 0;
+  int     grants_after_lane = 0;
   int     refill_wait_max = 0;
   int     drain_wait_max = 0;
   int     refill_wait_count [32];
@@ -539,6 +558,19 @@ module bank_tb;
     end
   end
 
+  // Require every gate open once cg_force has passed the group gate to the banks
+  always @(posedge clk) begin
+    force_history <= {force_history[2:0], cg_force};
+    if (cg_force && &force_history
+        && !(u_crossbar.req_gate_enable && u_crossbar.s1_lane_gate_enable && u_crossbar.s1_refill_gate_enable
+             && &quad_gate_open && &bank_gates_open)) begin
+      errors++;
+      if (errors < 10) begin
+        $display("bank_tb: ERROR a gate is closed while cg_force is high at cycle %0d", cycle);
+      end
+    end
+  end
+
   // Check every lane update writes back five cycles after its request register
   always @(posedge clk) begin
     if (!port_rst_n) begin
@@ -581,6 +613,9 @@ module bank_tb;
       end
     end else begin
       forwards += $countones(bank_forward);
+      grants_after_lane += $countones(bank_refill_go & ~bank_arb_valid & bank_arb_before[1]);
+      bank_arb_before[1] <= bank_arb_before[0];
+      bank_arb_before[0] <= bank_arb_valid;
       for (int b = 0; b < 32; b++) begin
         refill_wait_count[b] = (bank_refill_wait[b] && !bank_refill_go[b]) ? refill_wait_count[b] + 1 : 0;
         // Count only the cycles in which the port schedule holds the drain read
@@ -621,6 +656,7 @@ module bank_tb;
                drain_beats_total, lane_requests, writebacks_checked, sum_events_seen, weight_events_seen);
       $display("bank_tb: %0d forwards, longest refill wait %0d cycles, longest drain wait %0d cycles",
                forwards, refill_wait_max, drain_wait_max);
+      $display("bank_tb: %0d refill grants two cycles after a lane update of the bank", grants_after_lane);
       $display("bank_tb: group clock enabled %0d %0d %0d %0d of %0d cycles",
                clock_on[0], clock_on[1], clock_on[2], clock_on[3], cycle);
       if (errors == 0) begin
