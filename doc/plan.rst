@@ -350,6 +350,14 @@ closed gate.
      - 1
      - ``s1_refill_addr``, ``s1_refill_words``
      - A refill beat taken (the gate reads the refill port's valid and ready flops)
+   * - Drain skid register
+     - 1
+     - ``skid_data``, ``skid_last``
+     - A beat collected (the gate reads the collection's flops)
+   * - Drain port register
+     - 1
+     - ``drain_tdata``, ``drain_tlast``
+     - A beat moving into the port register, in the same cycle (see below)
    * - Crossbar stage 2 of a quad
      - 8
      - ``s2_lane_addr``, ``s2_lane_words``, ``s2_drain_addr`` of the quad
@@ -388,6 +396,13 @@ flop covers the write-back of the operation in the accumulate stage, the read of
 the lane update in crossbar stage 2, and a drain read that arrives or waits. A
 memory that keeps its clock stopped keeps its last read data, which the design
 never reads, because it takes read data only in the cycle after a read.
+
+The drain port register is the one gate whose enable is not a flop.
+``drain_tready`` decides in its own cycle whether the next beat moves in, as the
+stream protocol requires, and reaches the gate's enable instead of the load
+enable of 257 flops. The gate's clock pin sits near the root, so the port path
+ends at one cell with its clock-gating check in place of a buffer tree and 257
+multiplexers.
 
 The window FIFO memory of the row buffer is written or read in nearly every
 cycle of a tile and stays on the row buffer's gate. The refill port register

@@ -140,6 +140,8 @@ module blend_lane #(
     end
     if (rst_leaf_n === 1'b1 && reset_seen) begin
       gate_covers_beats: assert (gate_enable | ~(lb_valid | (|valid) | lr_valid));
+      parameters_settled: assert (!lb_valid || (fy == tp_fy && fx_top == tp_fx && fx_bottom == tp_fx
+                                                && gain == tp_gain));
     end
   end
 
@@ -190,8 +192,10 @@ module blend_lane #(
   // Copy the tile parameters beside the multipliers
   // They hold for the whole tile and settle long before its first beat, so a
   // local register takes the shared nets off the lane's paths. Each horizontal
-  // product has a fraction register of its own to halve the load.
-  always_ff @(posedge clk) begin
+  // product has a fraction register of its own to halve the load. The copies
+  // run on the lane's gated clock, which is open from the tile's start, so that
+  // they share the clock branch of the products that read them.
+  always_ff @(posedge gclk) begin
     fx_top <= tp_fx;
     fx_bottom <= tp_fx;
     fy <= tp_fy;
