@@ -354,10 +354,6 @@ closed gate.
      - 1
      - ``skid_data``, ``skid_last``
      - A beat collected (the gate reads the collection's flops)
-   * - Drain port register
-     - 1
-     - ``drain_tdata``, ``drain_tlast``
-     - A beat moving into the port register, in the same cycle (see below)
    * - Crossbar stage 2 of a quad
      - 8
      - ``s2_lane_addr``, ``s2_lane_words``, ``s2_drain_addr`` of the quad
@@ -397,12 +393,10 @@ the lane update in crossbar stage 2, and a drain read that arrives or waits. A
 memory that keeps its clock stopped keeps its last read data, which the design
 never reads, because it takes read data only in the cycle after a read.
 
-The drain port register is the one gate whose enable is not a flop.
-``drain_tready`` decides in its own cycle whether the next beat moves in, as the
-stream protocol requires, and reaches the gate's enable instead of the load
-enable of 257 flops. The gate's clock pin sits near the root, so the port path
-ends at one cell with its clock-gating check in place of a buffer tree and 257
-multiplexers.
+The drain port register keeps its load enable and no gate. Its enable depends
+on ``drain_tready`` in the same cycle, as the stream protocol requires, and a
+gate's enable there would be checked at the gate's clock pin, which sits far
+ahead of the port register's in the tree.
 
 The window FIFO memory of the row buffer is written or read in nearly every
 cycle of a tile and stays on the row buffer's gate. The refill port register
@@ -648,7 +642,9 @@ Clock tree
 The core_clk tree starts at the root at the notch's inner corner. Each clock gate
 is moved to the centroid of its registers, given the strongest gate cell
 (ICGx8DC) and locked there while the tree is built, so that every lane, bank
-group and unit is one branch below its own gate. The tree is built of SLVT
+group, bank stage, memory and unit is one branch below its own gate. Every gate
+hangs from the root's tree, none behind another, so each register is one gate
+below the root. The tree is built of SLVT
 buffers. The trunk, from the root to the last buffer level ahead of the leaf
 buffers and clock gates, is routed on M5 to M7 under a double-width,
 double-spacing rule, so that at least 95% of its wirelength lies on those
@@ -674,7 +670,8 @@ floorplan:
      - ICGx8DC driving the first buffer of its branch
      - about 30 ps
    * - Gate to its farthest register
-     - a bank group spans up to 230 x 90 um, four to five levels of about 30 ps
+     - a bank group spans up to 230 x 90 um, four to five levels of about 30 ps;
+       a bank stage gate drives 64 to 80 flops beside its memory in one or two
      - about 120 to 150 ps
    * - Total
      - every branch is balanced to the deepest one
@@ -690,38 +687,21 @@ cfg_clk tree is balanced against core_clk at the register block.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that registers the refill port and the
+The RTL was frozen at the commit that registers the refill port and the
 position-stream ready (8775027). During closure, an RTL change that a report, a
 review or a failing test calls for is made in the RTL itself and named in its
-commit and its run record. The ECO route, a script on the frozen database with
-its RTL or test change as a patch in eco/ that the build applies to a copy, is
-for changes asked for as ECOs on a released design. On the released netlist
-(120,044 cells after synthesis) the floorplan script gives, at 62% utilization, a
-bounding rectangle of 426.168 x 284.040 um (121,049 um2), a notch of 170.424 x
-127.656 um (21,756 um2) and an L of 99,293 um2.
+commit and its run record. The outline was sized then from the released netlist
+(120,044 cells after synthesis) at 62% utilization: a bounding rectangle of
+426.168 x 284.040 um (121,049 um2), a notch of 170.424 x 127.656 um (21,756 um2)
+and an L of 99,293 um2. It stays frozen, and the floorplan script keeps it for
+every netlist.
 
 The reset faults of the position count and the tile count (section Resets
-against the crossings) were fixed after release 1.0 by that route. The RTL in
-rtl/ holds the fixes, and eco/place_count_reset.patch and
-eco/tile_count_reset.patch hold the same changes as patches. The layout is built
-from the released netlist, which synthesis makes from a copy of the RTL with the
-patches taken back (byte for byte the netlist of release 1.0), and the fix stage
-of the layout flow then makes the changes on the routed database. For each
-count it adds one register, which samples the unit's leaf reset on the count's
-clock and sits in the scan chain ahead of the first count bit. In the position
-solver the leaf-reset inputs of the cells that feed only ``PLACE_COUNT`` move to
-that register's output (23 inputs; the shared reset buffer keeps the leaf
-reset). In the block sequencer synthesis merged the count's clear with the start
-handshake into cells that other registers share, so each ``TILE_COUNT`` bit keeps
-its D logic and gains a NOR2 and an OA21 that hold the bit while the leaf reset
-is low and the new register is not, and clear it when the new register is low.
-Existing cells stay in place, and only the changed nets are routed again. The
-sign-off's equivalence check compares the routed netlist with the netlist that
-synthesis makes from the fixed RTL (121,773 cells), and its rtl check with the
-RTL. The new synthesis was not laid out: its structure differs widely from the
-released one's, and a layout of an earlier synthesis of the fixed RTL missed
-setup by 39 ps after the clock tree, with a congested channel at the spectrum
-memories.
+against the crossings) were fixed after release 1.0, and release 1.1 made the
+fixes as functional ECOs on the routed layout of release 1.0. From release 1.2
+on, the layout is built from the netlist of the RTL as it stands, with the
+clock gates for power (section Clock gating), and the ECO route is gone from the
+flow.
 
 Scan
 ----

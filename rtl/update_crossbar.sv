@@ -123,8 +123,6 @@ module update_crossbar #(
   logic [255:0]         collect_words;
   logic                 collect_last;
   logic                 out_free;
-  logic                 out_load;
-  logic                 out_clk;
   logic                 skid_clk;
   logic                 skid_valid;
   logic [255:0]         skid_data;
@@ -540,22 +538,11 @@ module update_crossbar #(
     end
   end
 
-  // Gate the port register on a beat that moves into it
-  // drain_tready reaches this enable in its own cycle, as the stream protocol
-  // requires, so the port's ready drives one gate in place of an enable on
-  // every data flop; the gate opens only when a beat moves in.
-  assign out_load = out_free & (skid_valid | collect);
-
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load | cg_force),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    drain_tdata <= skid_valid ? skid_data : collect_words;
-    drain_tlast <= skid_valid ? skid_last : collect_last;
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      drain_tdata <= skid_valid ? skid_data : collect_words;
+      drain_tlast <= skid_valid ? skid_last : collect_last;
+    end
   end
 
   // Report the block's last beat taken on the port
