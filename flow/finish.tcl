@@ -7,6 +7,33 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Time setup into SI at the func period again
+# The sign-off's func mode checks setup into SI at the func period too, which
+# the earlier stages left to the shift period while they padded hold, so the
+# paths from the scan inputs can miss there. Repair them on the routed database.
+set scan_inputs [get_pins */SI]
+unset_path_exceptions -setup -to $scan_inputs
+unset_path_exceptions -hold -to $scan_inputs
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
+set extraction_rules [file join $platform_dir rcx_patterns.rules]
+pnr_extract_for_timing $extraction_rules
+puts "finish: timing with setup into SI at the func period"
+report_timing_summary
+pnr_area_per_period 20
+remove_fillers
+pnr_repair_routed 4 $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction_rules \
+  $min_routing_layer $max_routing_layer $eco_route_time_limit
+
+# Stop on a router marker left by the repair
+set finish_drc [file join $layout_dir finish_drc.rpt]
+file delete -force $finish_drc
+pnr_check_drc $finish_drc
+set markers [route_violations $finish_drc]
+puts "finish: $markers router markers after the repair"
+if {$markers ne "0"} {
+  error "finish: $markers router markers after the repair, see $finish_drc"
+}
+
 # Antennas. The kit's LEF has no antenna rules and no diode cell, so the check
 # must come out clean, and a violation stops the stage.
 set antenna_violations [check_antennas -report_file [file join $layout_dir final_antenna.rpt]]

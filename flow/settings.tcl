@@ -35,7 +35,10 @@ set strap_pitch_m9 10.8
 set strap_width_top 1.6
 
 # Placement
-set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+# At 0.60 four of nine layouts of the gated RTL overflowed in global routing, in
+# the strip above the bank array (up to 151% near (216.6, 93.5) um) or beside
+# the spectrum memories; the layout at 0.57 did not.
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.57}]
 set scan_chains 32
 
 # Clock tree
@@ -121,6 +124,17 @@ proc read_constraints {} {
   # setup paths are left to the shift mode, which times them at its own period.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  # Time setup into SI at the shift period
+  # Shift mode clocks core_clk at 5 ns and cfg_clk at 10 ns, and func mode never
+  # selects SI, so seven cycles (4.83 and 9.66 ns) stand in for the shift mode's
+  # setup and keep hold at the launch edge; the sign-off's shift mode times these
+  # paths at their own period. Timed at the func period, the shift paths were the
+  # worst setup ends and held hold repair back on them.
+  set scan_inputs [get_pins -quiet */SI]
+  if {[llength $scan_inputs]} {
+    set_multicycle_path -setup 7 -to $scan_inputs
+    set_multicycle_path -hold 6 -to $scan_inputs
+  }
   source [file join $platform_dir setRC.tcl]
   set_dont_use $kit_dont_use
 }
