@@ -158,6 +158,121 @@ Second review
      - A cfg_clk reset also resets the engine and closes its ports.
      - Bench run reset_cfg.
 
+Review of the clock-gating plan
+-------------------------------
+
+The clock-gating plan for power at the workload (the specification, section
+Clock gating) was reviewed before its RTL, against the requirements and the
+specification, by working cases through it cycle by cycle: the six-cycle bound,
+forwarding, a refill granted two cycles after a lane update, reset entry and
+exit, scan shift and capture, a refill or drain after an idle stretch, the halo
+memories at window and tile edges, and the timing of each enable. The cases
+that hold are listed under the table. The first five rows are the plan's own
+findings, made when it was set up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A power goal of 290 mW is met by the memory gates alone, so the
+       registers behind no enable and the placement repairs would keep their
+       power.
+     - Medium
+     - Two goals: at most 260 mW in all and at most 72 mW for the standard
+       cells (clock, sequential and combinational power).
+     - Both are goals of the sign-off configuration; the release run judges them.
+   * - G2
+     - A new layout of the RTL with the count fixes had failed once (-38.9 ps
+       after the clock tree, overflow at spectrum memories 4 to 6), so every
+       re-synthesis risks the closure.
+     - High
+     - The flow lays out the netlist of the RTL as it stands, with the frozen
+       outline, before any power change, and the base layout is signed off
+       first.
+     - Base layout run (runs/power_release.rst, section Base layout).
+   * - G3
+     - Synthesis gates only registers that have an enable, and the bank stages
+       and crossbar word registers load on every edge.
+     - Medium
+     - Each stage gets its own gate and loads as a whole on its own valid.
+     - Unit bench of the banks; gate-level power of the release run.
+   * - G4
+     - The window FIFO memory is accessed in 95% of cycles, so a gate saves
+       nothing and adds latency.
+     - Low
+     - It stays on the row buffer's gate.
+     - Power table of the release run.
+   * - G5
+     - The new enable flops lengthen the scan chains.
+     - Low
+     - The chains are stitched after the floorplan and stay balanced by count.
+     - Scan check of the release run (chain lengths).
+   * - G6
+     - Read literally, a request gate set a cycle ahead from the lane take is a
+       cycle late: after an empty lane head a stale request is sent again and
+       the real one is lost (a port collision at cycle 31 of a unit run).
+     - High
+     - The request gate reads lane 0's valid flop itself.
+     - Crossbar assertion req_gate_covers_take; bench runs.
+   * - G7
+     - A stage-2 quad gate whose enable flop runs on the group clock misses the
+       first request after the group gate closes (banks 0 to 3 wrote address 5
+       in place of 6).
+     - High
+     - The enable flop runs on the free clock, and the gate waits for the group
+       gate's enable too.
+     - Crossbar assertion s2_gate_covers_words; unit bench run gaps4 and the
+       broken-enable target.
+   * - G8
+     - The stage-1 refill gate, set from ``refill_tvalid``, adds a path from an
+       input pin to a flop far from it.
+     - Low
+     - The gate reads the refill port's valid and ready flops.
+     - Bench runs refill_slow and gaps.
+   * - G9
+     - Three gates on the memory, accumulate and write-back stages put the
+       memory's read path on separate clock branches, about 6 ps of setup on the
+       worst bank path, and a gate behind the group gate deepens the tree.
+     - Medium
+     - The bank gates take the free clock beside the group gate, one gate below
+       the root.
+     - Clock tree and sign-off timing of the release run.
+   * - G10
+     - The plan says shift and capture clock every flop, but in capture the
+       gates follow their scanned enable flops.
+     - Low
+     - The specification says so.
+     - Text.
+   * - G11
+     - The drain data register holds its word behind its gate alone, so a gate
+       that opens on a spare edge loses the word while the collection waits.
+     - Medium
+     - The specification names it as the one exact gate; its enable is the
+       drain grant.
+     - Bank-alone unit bench (drain check) and the broken-enable target.
+   * - G12
+     - Mutants that make an enable open more often change only power, so no
+       test can catch them.
+     - Low
+     - None in function; such survivors are listed with the mutants.
+     - Mutant run of the release.
+
+Cases that hold: the six-cycle bound with every gated load meeting an open
+gate; forwarding one cycle after the refill of the same word; a refill of word
+B granted two cycles after a lane update of word A is written as its refill
+word alone, because the accumulate stage loads again with ``acc_read`` low;
+reset entry and exit of both clocks, with the bank gates forced a cycle after
+the group gate, which the 16-cycle minimum covers; a refill or drain after 286
+and 316 closed cycles; the halo enables at window, column and tile edges, which
+need both the window-end term and the beat before the last row; and memory
+read data held by a stopped clock, which the design never reads.
+
 Status of the covering runs
 ---------------------------
 

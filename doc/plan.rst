@@ -1018,6 +1018,11 @@ start, reset sweep and mutant survivors" gives the counts with these tests.
      - None can catch it. Every bank group's clock gate opens whenever any lane
        request is valid, and an extra edge changes nothing, as the clock gating
        rules require. Only power differs.
+   * - ``bank_unit``: ``drain_wait & ~drain_go`` stuck at 1 in ``mem_gate_enable``
+     - None can catch it. The memory gate then stays open, and the memory sees
+       edges with ``ce_in`` low, which change nothing. Only power differs, as for
+       every enable term of the clock gates that is held at 1 (the section Clock
+       gating).
    * - ``phase_correlator``: ``cross_feed`` condition stuck at 1
      - None can catch it. The cross-power feed then also runs while idle and from
        the start of each run. Its extra spectrum reads yield to the column feeds

@@ -62,3 +62,13 @@ built = "build/handoff/lib/tigress_ste_ss.lib"
 [[rebuilt]]
 committed = "views/tigress_ste_ff.lib"
 built = "build/handoff/lib/tigress_ste_ff.lib"
+
+# Power at the workload, release 1.2
+[[goal]]
+figure = "power_mw"
+max = 260
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 72
