@@ -21,6 +21,49 @@ puts "finish: timing with setup into SI at the func period"
 report_timing_summary
 pnr_area_per_period 20
 remove_fillers
+
+# Upsize the buffers that drive pins near the slew limit
+# The sign-off's extraction read 83.6 ps on a tile-port net that this one read
+# under 72 ps, and a repair of every net at a wider margin rebuilt the
+# drain_tready tree and lost 112 ps, so only the drivers of data pins over 60 ps
+# and of clock pins over the clock limit are swapped for the next size up.
+set_max_transition 60 [current_design]
+tee -variable slew_report -quiet {report_check_types -max_slew -violators}
+set upsized 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s*(\(VIOLATED\))?\s*$} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size fast vt]} {
+      puts "finish: $pin_name is driven by $master, left as it is"
+      continue
+    }
+    set bigger ""
+    foreach candidate {3 4 5 6 8 10 11 12 13 16} {
+      if {$candidate <= $size} continue
+      foreach suffix {"" f} {
+        set name ${kind}x${candidate}${suffix}_ASAP7_75t_$vt
+        if {$bigger eq "" && [llength [get_lib_cells -quiet */$name]]} {
+          set bigger $name
+        }
+      }
+    }
+    if {$bigger ne ""} {
+      replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
+      puts "finish: [get_full_name $inst] $master to $bigger for $pin_name"
+      incr upsized
+    }
+  }
+}
+puts "finish: $upsized drivers upsized for slew"
+read_constraints
+unset_path_exceptions -setup -to $scan_inputs
+unset_path_exceptions -hold -to $scan_inputs
+set_propagated_clock [all_clocks]
+detailed_placement
 pnr_repair_routed 4 $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction_rules \
   $min_routing_layer $max_routing_layer $eco_route_time_limit
 
