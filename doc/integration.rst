@@ -6,15 +6,13 @@ it, one for each detection camera. This note is the block's hand-off to the SoC
 team. The port list, the streams and the registers are in the Tigress-STE
 interface document, and the function in the Tigress-STE specification.
 
-Figures name the run that made them. "The flow run" is the layout flow at commit
-4287153 (build/layout, rebuilt from the frozen netlist of 120,044 cells). Its
-timing closed with setup +10.3 ps at SS and hold +8.9 ps at FF on extracted wires
-(eco_checks.rpt of that run). "The fourth sign-off run" is the whole sign-off run
-on that layout, which measured setup +8.2 ps and hold +8.4 ps. Release 1.1 adds
-the fix stage to the same layout (39 cells, two of them scan registers, and 169
-hold buffers), with the same figures in fix_checks.rpt; its release run, the
-ninth whole sign-off run on commit 4cf8252, measured setup +8.5 ps and hold
-+8.4 ps, the same IR drop and the same power (runs/signoff_release.rst).
+Figures name the run that made them. "The release run" is ``make signoff``
+with the release bars on a clean checkout of the release 1.2 commit e945173
+(runs/power_release.rst, section Release run), which rebuilt the layout, the
+views and the own checks from the RTL. Releases 1.0 and 1.1 are described in
+the release notes; the outline, the pins and their order are unchanged since
+release 1.0. "The flow run" is the layout flow of release 1.0 (commit 4287153),
+whose outline, pins and supply straps every later layout keeps.
 
 Outline and placement
 ---------------------
@@ -131,6 +129,15 @@ data with the block meets the budget as stated when its clock arrives at that
 mean. The stand-alone SDC of each corner gives the same budgets from the clock
 port.
 
+A flop of the SoC does not share the block's tree below the clock port, so your
+timing reads the outputs the stand-alone way, against the clock port. That
+reading loses the credit of the shared tree that the block's own sign-off
+gives, 65 to 71 ps of setup and 36 to 43 ps of hold on the layout of release 1.1,
+where 3 outputs missed setup at SS and 10 missed hold at FF by up to 4.2 ps. The
+outputs of release 1.2 are closed under the block's reading only; they were not
+closed, nor measured, under the stand-alone one (runs/power_release.rst). Time
+them with the stand-alone SDCs and budget for those misses.
+
 .. list-table:: Insertion delay to the registers (ps, long-life derates included)
    :header-rows: 1
 
@@ -142,50 +149,50 @@ port.
      - Early range
    * - core_clk
      - SS
-     - 339.2
-     - 325.9 to 361.2
-     - 268.6
-     - 257.2 to 289.1
+     - 328.7
+     - 305.6 to 371.3
+     - 260.0
+     - 239.9 to 297.0
    * - core_clk
      - TT
-     - 260.8
-     - 248.2 to 280.3
-     - 208.4
-     - 197.7 to 226.0
+     - 250.7
+     - 228.8 to 289.2
+     - 200.2
+     - 181.8 to 233.3
    * - core_clk
      - FF
-     - 219.4
-     - 206.7 to 237.4
-     - 176.7
-     - 166.0 to 192.7
+     - 209.5
+     - 188.0 to 245.2
+     - 168.5
+     - 150.3 to 199.0
    * - cfg_clk
      - SS
-     - 327.5
-     - 324.2 to 328.9
-     - 262.3
-     - 260.9 to 263.3
+     - 324.8
+     - 323.6 to 325.6
+     - 259.5
+     - 258.9 to 260.1
    * - cfg_clk
      - TT
-     - 235.4
-     - 233.5 to 236.8
-     - 189.1
-     - 188.0 to 190.2
+     - 233.9
+     - 232.9 to 234.8
+     - 187.7
+     - 187.0 to 188.3
    * - cfg_clk
      - FF
-     - 183.9
-     - 182.0 to 185.3
-     - 148.3
-     - 146.9 to 149.4
+     - 183.4
+     - 182.2 to 184.3
+     - 147.7
+     - 146.9 to 148.4
 
-The figures come from the clock report of the flow run's final layout with its
-extracted wires (``make clock-report CLOCK_STAGE=final``). core_clk reaches 27,897
+The figures come from the clock report of the release layout with its extracted
+wires (``make clock-report CLOCK_STAGE=final``). core_clk reaches 28,070
 registers and the 48 memories, whose clock pins lie inside the register range at
-each corner, and cfg_clk reaches the 240 registers of the register block. The
-cfg_clk rows leave out the 10 ps port skew. The stand-alone SDC counts each
-clock's budgets from the register whose arrival is nearest the mean. At SS that
-is 269.8 ps early and 340.6 ps late for core_clk, and 262.3 ps and 327.4 ps for
-cfg_clk (sdc/tigress_ste_func_ss.sdc of the hand-off of this layout, whose
-comments name the register at each corner).
+each corner (306.0 to 352.3 ps late at SS), and cfg_clk reaches the 240 registers
+of the register block. The cfg_clk rows leave out the 10 ps port skew. Every
+clock gate hangs from the root, none behind another, so each register is one gate
+below the clock port. The stand-alone SDC counts each clock's budgets from the
+register whose arrival is nearest the mean; its comments name that register at
+each corner.
 
 Ports
 -----
@@ -289,14 +296,11 @@ Each copy draws its supply through the M8 and M9 straps alone.
      - Value
      - Source
    * - Power in the workload at TT
-     - 368.6 mW
-     - power check of the fourth sign-off run, with the testbench's activity
+     - 255.5 mW (standard cells 68.4 mW, memories 187.2 mW)
+     - power check of the release run, with the testbench's activity
    * - Current of each rail at TT
-     - 0.53 A into VDD, the same out of VSS
-     - 368.6 mW / 0.7 V
-   * - Total power at SS (0.63 V, 100 C), no workload activity
-     - 518 mW (250 combinational, 167 memories, 80.7 registers, 20.2 clock tree)
-     - ``report_power`` in finish.log of the flow run
+     - 0.37 A into VDD, the same out of VSS
+     - 255.5 mW / 0.7 V
    * - Static IR drop of the block, each rail
      - at most 2% (14 mV of 0.7 V)
      - limit of the specification
@@ -305,27 +309,30 @@ Each copy draws its supply through the M8 and M9 straps alone.
        (141.5 mW for the 48)
      - limits of the specification
 
+The block's clocks are gated inside it: 186 clock gates (ICGx8DC), all one
+level below the core_clk and cfg_clk roots. The bank memories are clocked in
+the cycles of their accesses, about a quarter of the workload's cycles, so the
+current follows the blend traffic: it is highest while tiles are blended and
+falls when the engine idles. ``scan_en`` opens every gate.
+
 The power is an estimate. The sign-off's figure counts the testbench's activity
 at TT, leaves out glitch power, and takes the memories' share from their
-typical-only views and the limits above. The flow's figure at SS uses the timer's
-default activity.
+typical-only views, which charge internal power on every clock edge that
+reaches the memory, and the limits above.
 
 The 2% of IR drop is the block's own, measured from ideal supplies at its M9
 straps. The drop in your grid up to those straps adds to it, so budget your share
-of the chip's supply margin on top of the block's 2%. The release sign-off
-run measured 1.33% on VDD (9.33 mV) and 1.19% on VSS (8.31 mV) on this layout,
-with ideal supplies at the M9 pin shapes.
+of the chip's supply margin on top of the block's 2%. The release run measured
+1.05% on VDD (7.38 mV) and 0.97% on VSS (6.78 mV), with ideal supplies at the M9 pin shapes.
 
 Scan
 ----
 
 Every flop is a scan flop, stitched by location into 32 chains. Chains 0 to 30
 hold the core_clk flops and chain 31 the cfg_clk flops of the register block, so
-no chain crosses a clock domain. Lengths from the stitch of the flow run
-(place.log, lines ``scan_stitch:``), with the two registers that the fix stage
-adds (``u_position_solver.count_rst_n`` and ``u_block_sequencer.count_rst_n``,
-spliced into chain 4 ahead of ``place_count[0]`` and ``tile_count[0]``), as
-``make check-scan`` read them from the final DEF:
+no chain crosses a clock domain. Lengths from the stitch of the release layout
+(place.log, lines ``scan_stitch:``), which include the 171 enable flops of the
+clock gates:
 
 .. list-table::
    :header-rows: 1
@@ -333,26 +340,23 @@ spliced into chain 4 ahead of ``place_count[0]`` and ``tile_count[0]``), as
    * - Chains
      - Clock
      - Flops each
-   * - 4
+   * - 4, 5, 9, 11, 14, 16 to 19, 24 to 28, 30
      - core_clk
-     - 902
-   * - 0 to 3, 5 to 19, 21, 23, 24, 26 to 30
+     - 906
+   * - 0 to 3, 6 to 8, 10, 12, 13, 15, 20 to 23, 29
      - core_clk
-     - 900
-   * - 20, 22, 25
-     - core_clk
-     - 899
+     - 905
    * - 31
      - cfg_clk
      - 240
 
-The 27,899 core_clk flops and 240 cfg_clk flops make 28,139 in all. The scan
+The 28,070 core_clk flops and 240 cfg_clk flops make 28,310 in all. The scan
 ports lie on the notch's south edge within 45 um of the inner corner, ``scan_en``
 nearest the corner and then ``scan_in[n]`` and ``scan_out[n]`` in pairs by chain,
 so that both ends of each chain lie near its ports.
 
 Shift runs core_clk at 5000 ps (200 MHz) and cfg_clk, still core_clk divided by
-two, at 10,000 ps. A full load takes 902 core_clk cycles (4.5 us), in which chain
+two, at 10,000 ps. A full load takes 906 core_clk cycles (4.5 us), in which chain
 31 shifts its 240 flops on cfg_clk. In the shift constraints each port has a
 budget of 1000 ps, and ``scan_en`` is timed against both clocks. In
 functional mode ``scan_en`` must be held low, and the functional constraints fix

@@ -1,10 +1,90 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Tigress-STE, commit e945173, recovers power at the workload on the
+outline, pins and pin order of release 1.1. Each bank memory and each halo
+memory of the row buffer has its own clock gate, and so have the bank units'
+arbitrate, accumulate, write-back and drain data stages and the crossbar's
+request, stage-1 and stage-2 word registers and drain skid register (the
+specification, section Clock gating). Each gate is enabled from a flop set one
+cycle ahead, forced on in reset and opened by ``scan_en``. The function,
+throughput and port timing are those of release 1.1, and the released bench
+passes unchanged.
+
+The layout is built from the netlist of the RTL as it stands (117,778 cells);
+the ECO route of release 1.1 is gone from the flow. The committed LEF abstract
+is unchanged, and the Liberty views are rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Power in the workload
+     - 368.6 mW
+     - 255.5 mW
+   * - Standard cells (clock, sequential, combinational)
+     - 86.6 mW
+     - 68.4 mW
+   * - Memories (Liberty and configured)
+     - 282.1 mW
+     - 187.2 mW
+   * - Setup and hold at sign-off
+     - +8.5 ps, +8.4 ps
+     - +1.4 ps, +4.8 ps
+   * - Clock gates
+     - 12
+     - 186
+
+Verdict
+~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8
+HANDOFF_THREADS=8`` on a clean clone of the release commit rebuilt synthesis, the
+layout and the hand-off views, and its sign-off run FAILED on
+electrical: two pins of the tile_tdata[44] input net are over the 80 ps slew
+limit at SS (83.6 and 81.1 ps), which the flow's extraction reads under 60 ps.
+Every other group that had ended when this was written passed: power among them
+(255.5 mW, standard cells 68.4 mW, under the goals of 260 and 72 mW, whose own
+group had not yet ended), and the rebuilt views, with the LEF abstract equal to
+release 1.1's. The own checks of the same
+build fail on clock skew (65.7 ps at SS against 60) and on the trunk's share of
+M5 to M7 (91.1% against 95%), and setup and hold (+1.4 and +4.8 ps) are below
+the +5 ps that the release aimed at. Release 1.2 is therefore not signed off;
+signoff/pending lists the slew misses, and doc/release.rst the rest.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The memories' share of the saving rests on the fakeram views, which charge
+  internal power on every clock edge whatever ``ce_in`` does and have no
+  gated-clock figure of their own, and on the configured 2.5, 4.0 and 1.5 mW a
+  macro. The memory figures are estimates.
+* Setup and hold at sign-off are below the +5 ps that the release aimed at
+  (+1.4 and +4.8 ps). Both are input-port and scan-shift paths, where the
+  port budgets' hold padding and setup meet (runs/power_release.rst).
+* The outputs meet the mode's port budgets, which count from the mean register
+  arrival. Under the stand-alone SDCs, which count from the clock port, they are
+  not closed; one attempt to time them so in the flow missed by 78.5 ps at the
+  clock tree and was taken out (runs/power_release.rst).
+* The placement repairs (slew on about 12,000 nets at placement, most from
+  trees that synthesis leaves to the layout) and the scan order after the
+  clock tree were not reworked for this release.
+* Paths through the memories are timed on their typical-only views with derates
+  of 1.177 and 0.873, so their figures are estimates.
+* The DRC deck ran on 250 of the die's 1,247 windows.
+* The tile crossing of the reset sweep runs in the test command only, as in
+  release 1.1.
+* Only the R0 orientation was signed off.
+
 Release 1.1
 -----------
 
-Release 1.1 of Tigress-STE, tagged ``v1.1`` on commit 4cf8252, is the layout of
+Release 1.1 of Tigress-STE, commit 4cf8252, is the layout of
 release 1.0 with the reset fixes of ``PLACE_COUNT`` and ``TILE_COUNT`` made on the
 routed database. Synthesis rebuilds the netlist of release 1.0 byte for byte from
 the RTL with the patches of eco/ taken back. The floorplan, placement,
@@ -62,7 +142,7 @@ Release 1.0
 -----------
 
 Release 1.0 of Tigress-STE is the layout of the frozen netlist (120,044 cells,
-LANES = 4) built by the flow of the release commit, tagged ``v1.0``. The views
+LANES = 4) built by the flow of the release commit, 56f6ee0. The views
 that chip integration takes are built with ``make handoff`` and described in the
 integration notes; the LEF abstract and the SS and FF Liberty models are
 committed in views/.

@@ -233,3 +233,48 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - pass
      - L 99,293
+   * - Base layout of release 1.1's RTL, whole sign-off (make signoff)
+     - power_release.rst
+     - sign-off
+     - -4.4
+     - -15.0
+     - +4.5
+     - 0
+     - pass
+     - L 99,293
+   * - First layout of the gated RTL (g1), sign-off power and timing
+     - power_release.rst
+     - sign-off, some groups
+     - +0.8
+     - 0
+     - +2.6
+     - 0
+     - not judged
+     - L 99,293
+   * - Gated RTL at density 0.57 (g10), ECO stage
+     - power_release.rst
+     - ECO
+     - +4.5
+     - 0
+     - +5.3
+     - 0
+     - router 0
+     - L 99,293
+   * - Same layout with the final stage's repair, sign-off groups with --record
+     - power_release.rst
+     - sign-off, some groups
+     - +2.8
+     - 0
+     - +3.4
+     - 0
+     - not judged
+     - L 99,293
+   * - Release run of release 1.2 (make signoff, release bars)
+     - power_release.rst
+     - sign-off
+     - +1.4
+     - 0
+     - +4.8
+     - 0
+     - slew FAIL
+     - L 99,293

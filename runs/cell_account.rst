@@ -298,17 +298,17 @@ Total             134,869  189,816  196,747  348,320  349,073  349,073
 
 Hold buffers by cause, start and end of closure:
 
-============  =====  =====
-Cause         Start  End
-============  =====  =====
-Memory        2,410  1,301
-Scan shift    8,225  7,026
-Scan enable       9      5
-Input ports   1,290  1,379
-Output ports     23     26
-Functional    2,459  1,442
-Total        14,416 11,179
-============  =====  =====
+============  ======  ======
+Cause          Start     End
+============  ======  ======
+Memory         2,410   1,301
+Scan shift     8,225   7,026
+Scan enable        9       5
+Input ports    1,290   1,379
+Output ports      23      26
+Functional     2,459   1,442
+Total         14,416  11,179
+============  ======  ======
 
 On the functional ends that have hold buffers the derated clock skew against
 hold is 62.1 ps on average and 110.5 ps at worst (65.0 and 121.0 at the start).
@@ -318,3 +318,34 @@ reaches its registers at 325.9 to 361.2 ps late at SS (268.6 ps early mean), in
 10 to 13 levels of 1,096 buffers under 12 clock gates; at the start it was 361.5
 to 413.6 ps through 1,278 buffers. The 20 worst setup paths at SS pay 33.1 ps
 of skew on average, 27.4 ps of it from the derates (71.7 and 65.5 at the start).
+
+Release 1.2
+-----------
+
+The gated layout of release 1.2 (the release layout, final.def SHA-256
+beginning 584a97a988491b3a), by ``make cell-account report-picture`` on its
+build folder. Synthesis gave 117,778 cells, 28,310 of them registers and 186
+clock gates::
+
+   kind               floorplan       place         cts       route         eco       final
+   logic                  89233       87470       82038       82038       82038       82038
+   ties                       1          22          22          22          22          22
+   registers              28310       28310       28310       28310       28310       28310
+   clock gates              186         186         186         186         186         186
+   memories                  48          48          48          48          48          48
+   clock buffers              0           0        2066        2066        2066        2066
+   hold buffers               0          16       14527       18066       23089       25381
+   port buffers               0         808         808         808         808         808
+   repair buffers             0       54970       57266       57266       57345       57368
+   repair logic               0        1034        8200        8200        8200        8200
+   taps                   14825       14825       14825       14825       14825       14825
+   fill and decap             0           0           0      144823      142451      141135
+   total                 132603      187689      208296      356658      359388      360387
+
+Against the layout of commit 2762194 above, the floorplan holds 2,613 fewer
+logic cells (89,233 against 91,846; the stages' load enables became clock
+gates), 173 more registers (the gates' enable flops among them) and 174 more
+clock gates. Hold buffers rose from 14,416 there, and 11,179 in release 1.0, to
+25,381: the input-port and scan-shift paths that bind the release layout's
+timing carry most of them (runs/power_release.rst). The scan order after the
+clock tree, which would let neighbours share a leaf, was not reworked.

@@ -1,0 +1,264 @@
+Power recovery: release 1.2
+===========================
+
+Release 1.2 gates the clocks of the bank memories, the halo memories and the
+pipeline stages that loaded on every edge (the specification, section Clock
+gating). On the workload, sign-off's power group read 370.5 mW on the base
+layout of the ungated RTL and 255.5 mW on the release layout, and the
+standard cells' share fell from 88.5 to 68.4 mW.
+
+Base layout
+-----------
+
+The flow now lays out the netlist of the RTL as it stands. Synthesis of the RTL
+of release 1.1 gave 121,773 cells and met its own estimate by 2 ps. The
+floorplan script still sized the outline from the netlist, which gave 426.600 x
+284.472 um for this one, so it now keeps the frozen 426.168 x 284.040 um
+rectangle (62.1% of the L). With the unchanged flow the layout reached, in ps
+at SS and FF:
+
+=================  =======  =======
+Stage              Setup    Hold
+=================  =======  =======
+Placement          -8.3     -1.0
+Clock tree         +4.8     +2.1
+Route              +2.3     -1.5
+ECO                0.0      +3.4
+=================  =======  =======
+
+Global routing had no overflow. ``make signoff THREADS=4 SIGNOFF_JOBS=4`` on a
+checkout of commit 3990853 (02:45 to 04:24) ended SIGNOFF FAIL with 27 groups
+passed::
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.004418 ns (at least 0), drain_tready to
+           u_update_crossbar.drain_tdata[103]$_DFFE_PP_/D; 6 of 60785 endpoints miss
+   FAIL  rebuilt      1 of 3 items passed
+   FAIL  record       16 of 17 items passed
+           fail cell_area_um2: 25928, recorded as 25402 (within 508)
+   PASS  power        4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+
+Hold was +4.5 ps at FF, the rebuilt Liberty views were those of release 1.1,
+and power was 370.46 mW. The base layout was not closed to the released margins
+of +8.5 and +8.4 ps, and was not laid out again, because every change of this
+release resynthesizes. Its failing path, the port's ready fanned out to the load
+enables of 257 drain port flops behind hold buffers, is the same one that limits
+the release layout.
+
+The three faults of the earlier failed layout of this RTL (runs/fix_place_count.rst,
+first attempt) were checked against these runs:
+
+* The 87 ps synthesis miss on a path from the update crossbar into the row
+  buffer did not come back. That netlist came from an intermediate RTL with the
+  tile-count change alone, and this synthesis met its estimate. Its cause was
+  not found.
+* The clock-tree loss came back in the gated layouts, from two causes. The
+  lanes' tile-parameter copies ran on the free clock and fed the products
+  behind the lane gate (``g_lane[0].fy[3]`` to ``v5[12]`` launched 79 ps after
+  its capture), and the bank gates behind the group gate made a second gate
+  level and deepened the tree (latency 335 to 359 ps). The copies now run on
+  the lane's gate, and the bank gates take the free clock beside the group gate
+  (latency 284 to 311 ps in the release layout).
+* The overflow came back in four of nine layouts at placement density 0.60 (up
+  to 151% near (216.6, 93.5) um in the strip above the bank array, and near
+  (70.7, 197.2) um beside the spectrum memories). At 0.57 the release layout
+  had none.
+
+Layouts of the gated RTL
+------------------------
+
+Each row is a full layout on its own build folder; slack is the flow's figure at
+the end of the stage reached (ps, SS setup and FF hold), latency is the clock
+tree's range at SS before derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Clock tree latency
+     - Clock tree
+     - Route
+     - ECO
+     - Overflow
+   * - g1
+     - Bank gates behind the group gate
+     - 335 to 359
+     - -13.5 / +1.7
+     - +2.5 / +4.4
+     - +7.4 / +2.7
+     - none
+   * - g2
+     - Refill gate from the port flops; SI timed at the shift period
+     - 422 to 448
+     - -22.5 / +2.3
+     - stopped
+     -
+     - 148% near (163.0, 80.9)
+   * - g4
+     - Bank gates on the free clock
+     - 310 to 333
+     - -3.4 / +1.8
+     - -88.5 / -25.8
+     - stopped
+     - 151% near (216.6, 93.5)
+   * - g5
+     - Drain port register behind a gate
+     - 317 to 343
+     - -57.3 / +1.0
+     - -100.4 / -0.3
+     - stopped
+     - 145% near (160.7, 86.6)
+   * - g7
+     - Lane parameter copies on the lane gate
+     - 319 to 350
+     - -36.2 / +4.0
+     - stopped
+     -
+     - none
+   * - g9
+     - Drain port gate taken out
+     - 311 to 331
+     - -14.8 / +5.6
+     - stopped
+     -
+     - 147% near (70.7, 197.2)
+   * - g10
+     - As g9, placement density 0.57
+     - 284 to 311
+     - -18.9 / +10.0
+     - -22.3 / -1.4
+     - +4.5 / +5.3
+     - none
+
+The sign-off power of g1 was 253.23 mW (macros 187.15, clock 16.13, sequential
+25.19, combinational 24.76 mW), and its timing passed at +0.8 ps setup and +2.6
+ps hold, on refill_tdata ports and on bank drain data. The drain port gate of g5
+moved the port's ready onto the gate's enable, whose clock pin sits 173 ps ahead
+of the reference register, and lost 36 ps at the clock tree (g7), so it was
+taken out again. Runs g3, g6 and g8 were stopped early and are not listed: g3
+and g8 timed SI at the func period at density 0.60 (-38.6 and -72.5 ps at the
+clock tree), and g6 tried output constraints for the stand-alone reading (see
+below).
+
+Release layout
+--------------
+
+The release layout is g10: the RTL of commit f2d9866, placement density 0.57,
+setup into SI timed at the shift period up to the ECO stage, and a final stage
+that repairs on the routed database. The stages up to the ECO stage gave the
+same DEF files byte for byte when run again. The final stage took four tries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final stage
+     - Flow setup / hold (ps)
+     - Sign-off
+   * - No repair (ECO database as is)
+     - +4.5 / +5.3
+     - setup -16.8 ps at SS on scan_in[5] to the SI of g_lane[1].a2[10], 5 ends;
+       slew 83.6 ps on u_tile_ingress.rx_data[44]
+   * - SI timed at the func period, repair rounds
+     - +1.0 / +5.2
+     - setup +2.8 ps (tile_tdata[21] to rx_data[21]), hold +3.4 ps (a scan
+       shift path between bank drain registers); slew still 83.6 ps on
+       rx_data[44] and 81.1 ps on the buffer before it (electrical FAIL)
+   * - As above, with every net repaired at a 25% slew margin first
+     - -112.1 / +4.8
+     - not run: the repair rebuilt the drain_tready tree
+   * - As above, with only the drivers of data pins over 60 ps and clock pins
+       over the clock limit upsized (791 drivers) first
+     - +8.6 / +5.5
+     - setup +1.4 ps (tile_tdata[21] to rx_data[21]), hold +4.8 ps at FF; the
+       same two slew misses (electrical FAIL), and the own skew check 65.7 ps at
+       SS, 60.4 at TT and 57.2 at FF against 60 (max at
+       ``g_bank[6].drain_data[63]``, behind its drain gate)
+
+A fifth try, which buffered every wire over 80 um before the upsizing (2,462
+buffers in 1,956 nets), still had 1,325 router markers after 13 minutes of
+detailed routing and was stopped; the release keeps the fourth.
+
+The sign-off groups of the second row ran with ``--record`` (bench, size,
+placement, routing, power, slack, exceptions, constrained, goals, electrical,
+clocks) and renewed runs/signoff.csv; every figure of the last row lies within
+its tolerance of those.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8
+HANDOFF_THREADS=8`` ran on a clean clone of commit e945173 from an empty build
+folder, from 06:08. Synthesis, the layout and the GDS took 15 minutes, and the
+final DEF equals the development build's byte for byte. The hand-off views
+followed, then the sign-off run::
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst u_tile_ingress.rx_data[44]$_DFF_P_/D
+           0.0836 ns (at most 0.08), load_slew1537/A 0.08109 ns (at most 0.08)
+   PASS  slack        36 of 36 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+
+Setup was +1.4 ps at SS (tile_tdata[21] to rx_data[21]) and hold +4.8 ps at FF
+(a bank's acc_read to crossbar stage 2). Power was 255.5 mW from the instance
+powers (114.03 mW of Liberty power, 68.38 of it in standard cells, plus the
+configured 141.5 mW of the memories), with IR drop 1.05% on VDD and 0.97% on
+VSS. Groups drc, mutants, goals and record had not ended when this record was
+written. The sign-off ran without ``-k``, so the own checks ran on the same
+build folder by ``make -k checks equiv``:
+
+=====================  ==========================================  =======
+Check                  Result                                      Verdict
+=====================  ==========================================  =======
+Long-life set-up       2 SDC files carry the derived figures       PASS
+Reset X check          four-state reset                            PASS
+SLVT share             17.0% of 204,379 standard cells             PASS
+Trunk on M5 to M7      91.1% of 6,354.8 um, 95% required           FAIL
+Skew, all sinks        65.7 ps SS, 60.4 ps TT, 57.2 ps FF          FAIL
+Scan flush             32 chains, 28,310 flops                     PASS
+Own equivalence        EQUIVALENT                                  PASS
+=====================  ==========================================  =======
+
+The latest sink is ``g_bank[6].drain_data[63]`` (371.3 ps late at SS) behind
+its drain gate, and the earliest a row-buffer register (305.6 ps). With 186
+gates hanging from the root, the trunk grew from 4,218 to 6,355 um and more of
+it lies below M5. Neither was fixed in this release.
+
+The power table of this layout is runs/power_release_table.rst.
+
+
+Bench and mutants
+-----------------
+
+The released bench passes unchanged on every form of the gated RTL (12 runs in
+the Verilator build, 49 to 61 s in all, and gaps, refill_slow, corner and the
+reset runs in the four-state simulator). ``bench_tile_cycles`` stays 1,117,707
+(558,854 normalized to eight lanes). A run of the bench, coverage and mutant
+groups on the RTL of commit bf92873 (the drain port gate still in; it came out
+in f2d9866) passed: 90% of the first draw and 85% of the control draw caught,
+with one new survivor, a memory-gate enable term stuck at 1, which changes only
+power (the specification, section Mutants). The unit bench of the banks adds
+a bank-alone bench of the refill granted two cycles after a lane update and of
+every gate's edges, and ``make unit-banks-bad`` sees nine broken enables fail.
+
+Outputs under the stand-alone reading
+-------------------------------------
+
+A register of the SoC shares none of the block's tree, so the SoC times each
+output against the clock port and loses the credit that the mean-arrival
+reading gives for the shared tree (65 to 71 ps of setup and 36 to 43 ps of hold
+on release 1.1). Run g6 timed every output in the flow with 75 ps more setup and
+45 ps more hold behind the built tree. At the clock tree ``pos_data[63]`` missed
+by 78.5 ps and 9,090 ps in all, so the attempt was stopped and the constraint
+taken out. The outputs are closed under the mode's reading only, and the
+integration notes give the stand-alone figures.
