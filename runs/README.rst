@@ -276,5 +276,5 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - +4.8
      - 0
-     - slew FAIL
+     - drc pass, slew FAIL
      - L 99,293

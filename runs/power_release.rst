@@ -208,14 +208,22 @@ followed, then the sign-off run::
    PASS  clocks       16 of 16 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 250 of the die's 1247 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL tigress_ste (not signed off): 29 passed; failed: electrical;
+   not applicable: frozen, antenna, levels, faults
 
 Setup was +1.4 ps at SS (tile_tdata[21] to rx_data[21]) and hold +4.8 ps at FF
 (a bank's acc_read to crossbar stage 2). Power was 255.5 mW from the instance
 powers (114.03 mW of Liberty power, 68.38 of it in standard cells, plus the
 configured 141.5 mW of the memories), with IR drop 1.05% on VDD and 0.97% on
-VSS. Groups drc, mutants, goals and record had not ended when this record was
-written. The sign-off ran without ``-k``, so the own checks ran on the same
-build folder by ``make -k checks equiv``:
+VSS. Mutants were caught at 90% and 85%, with the six survivors of the
+specification's table. The sign-off run took 57 minutes, the whole command 82.
+Because the sign-off failed, make stopped before the own checks, which then ran
+on the same build folder by ``make -k checks equiv``:
 
 =====================  ==========================================  =======
 Check                  Result                                      Verdict
