@@ -1,6 +1,13 @@
 # Final stage
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $repo_dir scripts lumped_slew.tcl]
 set_thread_count $route_threads
+
+# Data pins over this slew (ps) under the lumped reading of long wires get a repeater, and
+# none may stay over the data limit
+set lumped_slew_aim 72.0
+set lumped_slew_buffer BUFx6f_ASAP7_75t_L
+set data_slew_limit 80.0
 
 open_stage eco
 set ::clock_tree_built 1
@@ -21,6 +28,17 @@ puts "finish: timing with setup into SI at the func period"
 report_timing_summary
 pnr_area_per_period 20
 remove_fillers
+
+# Repeaters on long wires that a lumped reading puts over the data slew limit, read while
+# the layout is clean: after the upsizing below, the larger cells overlap wires until they
+# are routed again, and extraction of the whole layout stops on such faults
+extract_parasitics -ext_model_file $extraction_rules
+set before_spef [file join $layout_dir finish_before.spef]
+write_spef $before_spef
+set long_pins [lumped_slew_pins $before_spef $layout_dir $lumped_slew_aim]
+lumped_slew_repeat $long_pins $lumped_slew_buffer
+file delete $before_spef [file join $layout_dir lumped.spef]
+pnr_extract_for_timing $extraction_rules
 
 # Upsize the buffers that drive pins near the slew limit
 # The sign-off's extraction read 83.6 ps on a tile-port net that this one read
@@ -67,6 +85,23 @@ detailed_placement
 pnr_repair_routed 4 $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction_rules \
   $min_routing_layer $max_routing_layer $eco_route_time_limit
 
+# Repeaters on the long wires that the repair left over the aim, and a round that routes them
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $before_spef
+set long_pins [lumped_slew_pins $before_spef $layout_dir $lumped_slew_aim]
+file delete $before_spef [file join $layout_dir lumped.spef]
+if {[llength $long_pins]} {
+  read_constraints
+  unset_path_exceptions -setup -to $scan_inputs
+  unset_path_exceptions -hold -to $scan_inputs
+  set_propagated_clock [all_clocks]
+  lumped_slew_repeat $long_pins $lumped_slew_buffer
+  detailed_placement
+  pnr_extract_for_timing $extraction_rules
+  pnr_repair_routed 1 $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction_rules \
+    $min_routing_layer $max_routing_layer $eco_route_time_limit
+}
+
 # Stop on a router marker left by the repair
 set finish_drc [file join $layout_dir finish_drc.rpt]
 file delete -force $finish_drc
@@ -101,3 +136,10 @@ report_timing_summary
 report_clock_skew -setup
 report_clock_skew -hold
 pnr_report_power ss
+
+# Stop on a data pin over the slew limit under the lumped reading of the final wires
+set long_pins [lumped_slew_pins [file join $layout_dir final.spef] $layout_dir $data_slew_limit]
+file delete [file join $layout_dir lumped.spef]
+if {[llength $long_pins]} {
+  error "finish: [llength $long_pins] data pins over $data_slew_limit ps under the lumped reading"
+}

@@ -17,7 +17,8 @@ SELFTEST_DIR = $(CHECK_DIR)/selftest
 include tools/xcheck.mk
 include tools/scan.mk
 
-.PHONY: checks check-netlist check-skew check-slvt check-trunk check-longlife check-xcheck check-scan check-selftest equiv
+.PHONY: checks check-netlist check-skew check-slvt check-trunk check-longlife check-xcheck check-scan check-selftest equiv \
+  lump-spef-selftest
 
 checks: check-longlife check-xcheck check-slvt check-trunk check-skew check-scan
 
@@ -127,4 +128,29 @@ check-selftest: $(CHECK_DIR)/scan_cells/primitives.v longlife equiv-selftest
 	    --out $(SELFTEST_DIR)/scan_cut_layout.v > /dev/null && \
 	  { $(call expect_fail,scan_cut_layout,$(call scan_flush,$(SELFTEST_DIR)/scan_cut_layout.v,$(SELFTEST_DIR)/scan_cut_layout),chain 5: length); }; \
 	else echo "selftest: scan_cut_layout: not run, no layout $(CHECK_DEF)"; fi
+	@$(MAKE) --no-print-directory lump-spef-selftest
 	@echo "selftest: every check failed on its bad input"
+
+# The lumped reading of long wires that the final stage's slew check takes: the small case gives
+# the expected nets, and a cut file, an unparsed resistor and a stray coupling line fail
+LUMP_CASES = tests/cases/lump_spef
+LUMP_SELFTEST = $(CHECK_DIR)/lump-selftest
+lump-spef-selftest:
+	@rm -rf $(LUMP_SELFTEST) && mkdir -p $(LUMP_SELFTEST)
+	@python3 scripts/lump_spef.py $(LUMP_CASES)/good.spef $(LUMP_SELFTEST)/good.spef > $(LUMP_SELFTEST)/good.log 2>&1 && \
+	  tail -n +2 $(LUMP_CASES)/expected.spef | diff - $(LUMP_SELFTEST)/good.spef > $(LUMP_SELFTEST)/good.diff || \
+	  { echo "lump-spef-selftest: good: FAIL, see $(LUMP_SELFTEST)/good.log and good.diff"; exit 1; }
+	@echo "lump-spef-selftest: good: the output equals the expected one"
+	@head -n 30 $(LUMP_CASES)/good.spef > $(LUMP_SELFTEST)/cut.spef
+	@sed 's/^4 \*1:3 \*5:D 20.0$$/4 *1:3 *5:D/' $(LUMP_CASES)/good.spef > $(LUMP_SELFTEST)/bad_res.spef
+	@sed 's/^5 \*1:3 \*6:7 1.5$$/5 *9:3 *6:7 1.5/' $(LUMP_CASES)/good.spef > $(LUMP_SELFTEST)/stray.spef
+	@for item in "cut:ends inside net" "bad_res:unparsed resistance line" "stray:coupling line with no node of the net"; do \
+	  name=$${item%%:*}; message=$${item#*:}; \
+	  if cmp -s $(LUMP_CASES)/good.spef $(LUMP_SELFTEST)/$$name.spef; then \
+	    echo "lump-spef-selftest: $$name: FAIL: the bad case equals the good one"; exit 1; fi; \
+	  if python3 scripts/lump_spef.py $(LUMP_SELFTEST)/$$name.spef $(LUMP_SELFTEST)/$$name.out > $(LUMP_SELFTEST)/$$name.log 2>&1; then \
+	    echo "lump-spef-selftest: $$name: FAIL: a bad input passed"; exit 1; \
+	  elif grep -q -F -e "$$message" $(LUMP_SELFTEST)/$$name.log; then \
+	    echo "lump-spef-selftest: $$name: fails as expected ($$message)"; \
+	  else echo "lump-spef-selftest: $$name: FAIL: failed without '$$message'"; exit 1; fi; \
+	done
