@@ -270,3 +270,130 @@ on release 1.1). Run g6 timed every output in the flow with 75 ps more setup and
 by 78.5 ps and 9,090 ps in all, so the attempt was stopped and the constraint
 taken out. The outputs are closed under the mode's reading only, and the
 integration notes give the stand-alone figures.
+
+Slew on long wires
+------------------
+
+The two slew misses of the first release run sit on the parallel wires of
+``tile_tdata[44]`` (net1492, from ``load_slew1492`` to ``rx_data[44]``) and of
+the buffer chain beside it (net1536). Sign-off's parasitics of that layout hold
+net1492 as seven resistors, one of them 1,175.7 ohms for the long straight run,
+with 21.1 fF of coupling to net1536 and its neighbour at the run's far end; the
+flow's extraction of the same database (read again on its own, with and without
+the via resistances that sign-off sets, which changed nothing) cuts the run into
+24 pieces of 49 ohms with the capacitance spread along it. A distributed line
+gives the load a faster edge than one resistor with the capacitance behind it.
+
+``scripts/lump_spef.py`` writes that lumped reading from the flow's SPEF: each
+run of pieces of 45 ohms or more becomes one resistor, and the capacitance along
+it, coupling included, moves to its far end. On the first release layout the
+timer read, at SS:
+
+=================================  ==================  ==================
+Pin                                Sign-off            Lumped reading
+=================================  ==================  ==================
+``rx_data[44]`` D                  83.61 ps            84.53 ps
+``load_slew1537`` A                81.11 ps            81.98 ps
+data pins over 80 ps               2                   2 (the same)
+data pins over 70 ps               6                   49
+=================================  ==================  ==================
+
+The flow's timer on sign-off's own SPEF gave 83.61 and 81.11 ps, sign-off's
+figures, so the difference lies in the wires and not in the timers. The final stage now reads its
+extracted wires that way twice: before the upsizing it puts one repeater
+(``BUFx6f_ASAP7_75t_L``, halfway from the driver to the farthest pin over the
+aim) on each net with a data pin over 72 ps, and after the repair rounds it does
+so again and runs one more round that routes them; at the end it stops if any
+data pin is over 80 ps. ``make lump-spef-selftest`` runs the reading on a small
+case and sees a cut file, an unparsed resistor and a stray coupling line fail.
+
+Final-stage trials on the ECO database of the release layout (each a run of the
+final stage alone, from the same eco.odb; flow slack on extracted wires at SS
+setup and FF hold, skew from the flow's timer at SS unless noted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Flow setup / hold (ps)
+     - Result
+   * - f1: repeaters, then early clock buffers made one threshold voltage
+       slower (SLVT to LVT to RVT, 8 buffers over 3 rounds, skew 61.9 to
+       48.2 ps), then the repair rounds
+     - -23.5 / +3.7
+     - every repair round undone; the stage then stopped on 22 data pins over
+       80 ps in the lumped reading, since the rounds had moved wires. The
+       early branches were early for the setup of the paths that leave them.
+   * - f2: the same slower buffers at the start of the ECO stage (skew 61.2 to
+       47.5 ps), then the ECO and final stages with repeaters
+     - +0.6 / +4.7
+     - the ECO stage ended at +9.8 / +5.1, the final stage lost it again and
+       stopped on 1 data pin over 80 ps
+   * - f1b: repeaters before the upsizing (4) and after the rounds (3), no
+       change to the clock
+     - +7.6 / +5.1
+     - 0 data pins over 80 ps in the lumped reading. ``signoff run --only
+       electrical,slack,clocks`` on it: slack PASS (setup +1.5 ps, hold
+       +4.1 ps), clocks PASS, electrical failed only on the pending slew row,
+       under which nothing failed any more. This is the final stage of the
+       flow from commit a85f5b7 on; a clean rebuild of commit d1ed44e gave
+       the same final DEF, byte for byte.
+   * - f3: as f1b, with buffers made slower after the rounds only where the
+       registers below keep 10 ps of setup from them and of hold into them,
+       and two routed rounds after
+     - +3.8 / +4.9
+     - flow skew 70.9 to 66.5 ps; the guard kept most early branches
+   * - f4: as f1b, with the late net derate raised from 1.05 to 1.15 on data
+       nets during the repair rounds, so that long wires look as slow as in
+       the lumped reading
+     - +3.6 / +5.1
+     - no gain: the rounds reached +7.0 under the raised derate, and the last
+       round lost it
+   * - f5: as f3 in both directions: late gated branches' clock gates one
+       threshold voltage faster (RVT to LVT) and early buffers slower, with
+       guards of 10 ps on setup and 3 ps on hold; 24 cells changed over three
+       rounds (run at 4 threads, the others at 8)
+     - +3.8 / +5.3
+     - own skew check on its final DEF and SPEF: 60.0 ps at SS (FAIL, by a
+       fraction), 56.3 at TT and 56.7 at FF (PASS). The latest sink is
+       ``g_bank[6].drain_data[50]`` behind its drain gate, whose faster gate
+       the 10 ps setup guard kept out (6.9 ps into its registers).
+
+A layout with the clock tree's skew limit at 40 ps in place of 50 (g11) built
+the same tree, byte for byte up to the routed database, and was stopped.
+
+The trial f5 ran ``scripts/clock_trim.tcl`` from the final stage, with these
+lines after the first ``pnr_repair_routed`` call and with the later round's
+condition widened to ``[llength $long_pins] || $trimmed``::
+
+   source [file join $repo_dir scripts clock_trim.tcl]
+   set trimmed [clock_trim core_clk 50.0 12.0 3 10.0 3.0]
+
+It is not in the flow: it costs about 4 ps of flow setup slack, which sign-off
+(about 6 ps below the flow on the tile input paths) would not leave.
+
+Where the skew comes from: at the clock tree stage the tree builder reported
+27.0 ps with 21.9 ps more expected from routing; on the routed and extracted
+database the derated arrivals at SS spread over 61.2 ps (305.6 to 366.8 ps),
+and the repair rounds of the ECO and final stages, which may move clocks to
+mend setup, took the latest sink to 371 to 377 ps. The earliest sinks are the
+row buffer's and the position solver's; the latest are behind four gates of
+banks 5, 6 and 12 (drain, write-back, arbitration and accumulate).
+
+Where the trunk's low wiring comes from: of 566 um below M5 on the 431 trunk
+nets of the first release layout, 254 um are on the nets from the last trunk
+buffers to the 186 clock gates (short nets whose pin access runs on M2 to M4),
+and 75 um on one net, ``clknet_5_2__f_core_clk``, that the detailed router laid
+as a staircase of M4 and M5 pieces over the bank array.
+
+Views and the second release run
+--------------------------------
+
+A release run of commit d1ed44e on a clean clone rebuilt the layout (final DEF
+equal to f1b's) and the hand-off views; ``signoff run --only rebuilt`` on that
+build then failed on both Liberty views, whose table templates differ from the
+committed ones of the earlier layout, while the LEF abstract stayed equal. The
+run was stopped, and commit 35a5598 carries the views of this layout. The
+whole release run of that commit was started and stopped unfinished at the end
+of the working session, so no sign-off verdict of the layout with the
+repeaters exists beyond the three groups of trial f1b above.
