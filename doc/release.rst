@@ -54,8 +54,15 @@ simulation, mutants (90% and 85%), the record and the rebuilt views, with the
 LEF abstract equal to release 1.1's. The run took 82 minutes. The own checks of the same
 build fail on clock skew (65.7 ps at SS against 60) and on the trunk's share of
 M5 to M7 (91.1% against 95%), and setup and hold (+1.4 and +4.8 ps) are below
-the +5 ps that the release aimed at. Release 1.2 is therefore not signed off;
-signoff/pending lists the slew misses, and doc/release.rst the rest.
+the +5 ps that the release aimed at. Release 1.2 is therefore not signed off.
+
+Since the release commit, the final stage reads long wires as sign-off does and
+buffers those over the slew aim (commit a85f5b7), and commit 35a5598 carries the
+views of that layout. On it sign-off's electrical, slack and clocks groups
+passed (setup +1.5 ps, hold +4.1 ps), so the slew row left signoff/pending; the
+whole release run of that commit has not been made, and skew, the trunk's
+layers and the +5 ps margins stay open (runs/power_release.rst, section Slew on
+long wires).
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
