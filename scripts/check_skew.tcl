@@ -3,7 +3,12 @@
 # Skew is the spread of the rising arrivals over every register and memory clock pin that the
 # clock reaches, behind clock gates too, taken once for late and once for early arrivals; the
 # larger spread is judged. Settings come from the environment: SKEW_DEF, SKEW_CORNER (ss, tt or
-# ff), and optionally SKEW_SPEF, SKEW_SDC, SKEW_CLOCK, SKEW_LIMIT_PS and LONGLIFE_DIR.
+# ff), and optionally SKEW_SPEF, SKEW_SDC, SKEW_CLOCK, SKEW_LIMIT_PS, SKEW_CLOCK_SLEW_PS and
+# LONGLIFE_DIR.
+#
+# The same session judges the transition on the clock nets, which the specification bounds at
+# 50 ps: the worst rising or falling slew at every load pin of every net that the layout marks as
+# a clock net, tree buffers and clock gates included, not only at the registers.
 
 proc fail {message} {
   puts "check_skew: FAIL: $message"
@@ -35,6 +40,7 @@ set spef_file [env_or SKEW_SPEF ""]
 set sdc_file [env_or SKEW_SDC [file join $repo_dir constraints func.sdc]]
 set clock_name [env_or SKEW_CLOCK core_clk]
 set limit [env_or SKEW_LIMIT_PS 60]
+set clock_slew_limit [env_or SKEW_CLOCK_SLEW_PS 50]
 set longlife_dir [env_or LONGLIFE_DIR [file join $repo_dir build longlife]]
 set ::env(LONGLIFE_DIR) $longlife_dir
 if {$def_file eq "" || ![file isfile $def_file]} {
@@ -110,7 +116,7 @@ if {[llength $missing]} {
   fail "[llength $missing] macros get no $clock_name: [lrange $missing 0 4]"
 }
 
-# Fail on a register that no clock reaches, since the sinks above would miss it that no clock reaches would be missed above
+# Fail on a register that no clock reaches, since the sinks above would miss it
 set clocked {}
 foreach other [all_clocks] {
   foreach pin [all_registers -clock [get_name $other] -clock_pins] {
@@ -178,10 +184,66 @@ foreach {kind arrivals} [list late $late early $early] {
   set worst [expr {max($worst, $skew)}]
 }
 
+# Transition on the clock nets
+set slew_pins 0
+set slew_worst 0.0
+set slew_worst_pin ""
+set slew_over {}
+set unfound {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      lappend unfound $name
+      continue
+    }
+    set worst_here 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {![string is double -strict $value]} {
+        fail "clock-net pin $name has no $property ('$value')"
+      }
+      set worst_here [expr {max($worst_here, $value)}]
+    }
+    incr slew_pins
+    if {$worst_here > $slew_worst} {
+      set slew_worst $worst_here
+      set slew_worst_pin $name
+    }
+    if {$worst_here > $clock_slew_limit} {
+      lappend slew_over [list $name $worst_here]
+    }
+  }
+}
+if {[llength $unfound]} {
+  fail "[llength $unfound] clock-net pins not found by the timer, such as [lindex $unfound 0]"
+}
+if {!$slew_pins} {
+  fail "no load pin on a net marked as a clock net"
+}
+puts [format "check_skew: %s clock-net slew over %d pins: worst %.1f ps (%s), %d over %s ps" \
+  $corner $slew_pins $slew_worst [string map {\\ ""} $slew_worst_pin] [llength $slew_over] $clock_slew_limit]
+foreach item [lrange [lsort -real -decreasing -index 1 $slew_over] 0 9] {
+  puts [format "check_skew: %s clock-net slew %.1f ps at %s" $corner [lindex $item 1] [string map {\\ ""} [lindex $item 0]]]
+}
+
 # Judge
+set failed 0
 if {$worst > $limit} {
   puts [format "check_skew: FAIL: %s skew %.1f ps above %s ps" $corner $worst $limit]
+  set failed 1
+}
+if {[llength $slew_over]} {
+  puts [format "check_skew: FAIL: %s clock-net slew %.1f ps above %s ps at %d pins" $corner $slew_worst \
+    $clock_slew_limit [llength $slew_over]]
+  set failed 1
+}
+if {$failed} {
   exit 1
 }
-puts [format "check_skew: PASS: %s skew %.1f ps within %s ps" $corner $worst $limit]
+puts [format "check_skew: PASS: %s skew %.1f ps within %s ps, clock-net slew %.1f ps within %s ps" $corner $worst \
+  $limit $slew_worst $clock_slew_limit]
 exit 0
