@@ -8,6 +8,8 @@ set_thread_count $route_threads
 set lumped_slew_aim 72.0
 set lumped_slew_buffer BUFx6f_ASAP7_75t_L
 set data_slew_limit 80.0
+# Clock pins over this slew (ps) at SS get a larger driver, below the clock nets' limit of 50 ps
+set clock_slew_aim 46.0
 
 open_stage eco
 set ::clock_tree_built 1
@@ -44,38 +46,58 @@ pnr_extract_for_timing $extraction_rules
 # The sign-off's extraction read 83.6 ps on a tile-port net that this one read
 # under 72 ps, and a repair of every net at a wider margin rebuilt the
 # drain_tready tree and lost 112 ps, so only the drivers of data pins over 60 ps
-# and of clock pins over the clock limit are swapped for the next size up.
-set_max_transition 60 [current_design]
-tee -variable slew_report -quiet {report_check_types -max_slew -violators}
-set upsized 0
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s*(\(VIOLATED\))?\s*$} $line -> pin_name]} continue
-  set pin [get_pins -quiet $pin_name]
-  if {![llength $pin]} continue
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [get_cells -of_objects $driver]
-    set master [get_property $inst ref_name]
-    if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size fast vt]} {
-      puts "finish: $pin_name is driven by $master, left as it is"
-      continue
-    }
-    set bigger ""
-    foreach candidate {3 4 5 6 8 10 11 12 13 16} {
-      if {$candidate <= $size} continue
-      foreach suffix {"" f} {
-        set name ${kind}x${candidate}${suffix}_ASAP7_75t_$vt
-        if {$bigger eq "" && [llength [get_lib_cells -quiet */$name]]} {
-          set bigger $name
+# and of clock pins over the clock limit are swapped for the next size up. The
+# sizes run to BUFx24: the root buffer of a gated tree drove 137 um of wire to
+# its four branches with 58.8 ps at the far pin at SS as a BUFx16f.
+# Swap the drivers of the pins in a slew report for the next size up; with a limit given, only
+# those of the pins held to that limit
+proc upsize_slew_drivers {report {only_limit ""}} {
+  set upsized 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+\s*(\(VIOLATED\))?\s*$} $line -> pin_name limit]} continue
+    if {$only_limit ne "" && abs($limit - $only_limit) > 0.01} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size fast vt]} {
+        puts "finish: $pin_name is driven by $master, left as it is"
+        continue
+      }
+      set bigger ""
+      foreach candidate {3 4 5 6 8 10 11 12 13 16 24} {
+        if {$candidate <= $size} continue
+        foreach suffix {"" f} {
+          set name ${kind}x${candidate}${suffix}_ASAP7_75t_$vt
+          if {$bigger eq "" && [llength [get_lib_cells -quiet */$name]]} {
+            set bigger $name
+          }
         }
       }
-    }
-    if {$bigger ne ""} {
-      replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
-      puts "finish: [get_full_name $inst] $master to $bigger for $pin_name"
-      incr upsized
+      if {$bigger ne ""} {
+        replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
+        puts "finish: [get_full_name $inst] $master to $bigger for $pin_name"
+        incr upsized
+      }
     }
   }
+  return $upsized
 }
+set_max_transition 60 [current_design]
+tee -variable slew_report -quiet {report_check_types -max_slew -violators}
+set upsized [upsize_slew_drivers $slew_report]
+
+# Clock pins go on to $clock_slew_aim ps, two more sizes at most: after one size up, the
+# repair rounds below left a clock pin of a gated tree at 51.1 ps at SS
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set_max_transition -clock_path $clock_slew_aim [all_clocks]
+  tee -variable slew_report -quiet {report_check_types -max_slew -violators}
+  set more [upsize_slew_drivers $slew_report $clock_slew_aim]
+  incr upsized $more
+  if {!$more} break
+}
+
 puts "finish: $upsized drivers upsized for slew"
 read_constraints
 unset_path_exceptions -setup -to $scan_inputs

@@ -5,6 +5,11 @@ set route_checks [file join $layout_dir route_checks.rpt]
 file delete -force $route_checks
 
 open_stage cts
+# The trunk rule stays only on the trunk nets that feed buffers and inverters alone, and
+# the nets into the clock gates get wider spacing on M3 and M4 (scripts/clock_trunk.tcl)
+source [file join $repo_dir scripts clock_trunk.tcl]
+clock_gate_nets_plain
+clock_gate_feed_rule gate_feed
 set ::clock_tree_built 1
 puts "route: reading the constraints"
 tee -file [file join $layout_dir route_sdc.log] {read_constraints}

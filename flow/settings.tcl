@@ -73,7 +73,9 @@ set route_extra_time_limit 300
 set eco_rounds 8
 set eco_slew_margin 10
 set eco_setup_margin 10.0
-set eco_hold_margin 5.0
+# Sign-off read hold 1 ps below these stages at FF (+4.1 against +5.1 ps on release 1.2's
+# layout), so they keep 6.5 ps in hand
+set eco_hold_margin 6.5
 set eco_route_time_limit 1800
 # Repair rounds after the functional ECOs of the fix stage
 set fix_rounds 2

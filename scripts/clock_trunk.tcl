@@ -246,6 +246,74 @@ proc clock_trunk_rule {rule {ports {core_clk cfg_clk}}} {
   puts "clock_trunk_rule: $rule on $count trunk nets"
 }
 
+# Keep the trunk rule only on the trunk nets that feed buffers and inverters alone: take it off
+# the nets into the clock gates and off the nets of the gated trees below them. The router keeps
+# a clock net on the trunk layers only while it reaches no clock pin, and a clock gate's is one,
+# so the nets into the gates may use every signal layer, where the rule's three tracks on M5 to
+# M7 against one on M2 to M4 laid them low. Below the gates the rule's wide wires crowded M6 in
+# the strip over the bank array and were laid on M4 there.
+proc clock_gate_nets_plain {{ports {core_clk cfg_clk}}} {
+  set block [ord::get_db_block]
+  set keep [dict create]
+  set frontier {}
+  foreach port $ports {
+    lappend frontier [[$block findBTerm $port] getNet]
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $keep [$net getName]]} continue
+      set plain 1
+      set outputs {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend outputs $output
+          }
+        } else {
+          set plain 0
+        }
+      }
+      if {$plain} {
+        dict set keep [$net getName] 1
+        lappend next {*}$outputs
+      }
+    }
+    set frontier $next
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [dict exists $keep [$net getName]]} continue
+    $net setNonDefaultRule NULL
+    incr count
+  }
+  puts "clock_gate_nets_plain: trunk rule kept on [dict size $keep] nets, taken off $count"
+  return $count
+}
+
+# Give the nets into the clock gates twice the spacing on M3 and M4. These nets reach a clock pin,
+# so the router may lay them on any signal layer; the wider spacing prices the middle layers up
+# against M5 to M7, which the trunk's share counts. Pin access on M2 keeps the kit's spacing.
+proc clock_gate_feed_rule {rule} {
+  create_ndr -name $rule -spacing "M3:M4 *2"
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        assign_ndr -ndr $rule -net [$net getName]
+        incr count
+        break
+      }
+    }
+  }
+  puts "clock_gate_feed_rule: $rule on $count nets into clock gates"
+  return $count
+}
+
 # Delay the root of one clock by a chain of buffers at its port until its mean
 # register latency at SS comes within a step of another clock's. The register
 # block's clock is far shallower than the engine's, and the two are timed as one.
