@@ -397,3 +397,154 @@ run was stopped, and commit 35a5598 carries the views of this layout. The
 whole release run of that commit was started and stopped unfinished at the end
 of the working session, so no sign-off verdict of the layout with the
 repeaters exists beyond the three groups of trial f1b above.
+
+Second release run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8
+HANDOFF_THREADS=8`` on a clean clone of commit 0d5ed8b with an empty build
+folder (15:47 to 17:19) rebuilt the layout (final DEF equal to trial f1b's) and
+the views, and its sign-off run ended SIGNOFF PASS: 30 groups passed, frozen,
+antenna, levels and faults not applicable. Setup +1.467 ps at SS (tile_tdata
+into ``u_tile_ingress.rx_data``), hold +4.138 ps at FF (bank arbitration words
+into the crossbar's stage 2), power 255.58 mW, clock slew 37.53 ps (the
+registers' clock pins at TT). The own checks then failed on the trunk (91.1% on
+M5 to M7), and make stopped there, so skew, scan flush and equivalence were not
+run in it; the sign-off target now runs every own check and fails at the end.
+The own skew check on that build's final DEF and SPEF read 71.4 ps at SS,
+against 61.9 ps on its ECO database: the final stage had upsized three tree
+buffers whose input pins were over the 50 ps clock limit, and the subtree of
+bank 6's drain gate came out 9.5 ps later.
+
+The specification bounds the transition on clock nets at 50 ps. Sign-off's
+clock slew item reads the registers' clock pins only, at TT, and its slew
+report holds the tree's buffer inputs to the 80 ps data limit; on this layout
+both it and the flow's timer read 74.4 ps at ``clkbuf_leaf_4__032369_/A``. The
+skew check now also reads the worst transition at every load pin of every clock
+net (30,610 pins) at its corner: 74.4 ps at SS on this layout, 10 pins over.
+
+Clock nets into the gates
+-------------------------
+
+The router keeps a clock net on M5 to M7 only while it reaches no clock pin of
+a register, and a clock gate's clock pin is one, so the nets into the 186 gates
+may take every signal layer. The trunk rule (double width and spacing on M5 to
+M7) takes three tracks there and one on M2 to M4, and the global routes of
+those nets went low: on the release tree their guides had 1,246 um on M2 to M4,
+against 462 um with the rule taken off. The same rule also lay on the upper
+nets of the gated trees (clock_trunk_rule walked through the gates), where its
+wide wires crowded M6 in the strip over the bank array and some were laid on M3
+and M4; the resistance there slowed the gated branches and gave the slow
+buffer inputs above.
+
+Trials of the routing stage alone, each from the clock-tree database of the
+release layout (route stage at 3 threads; a run at 8 threads gave the same DEF),
+own checks on the routed DEF and SPEF at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Rule
+     - Trunk on M5 to M7
+     - Skew at SS
+     - Setup / hold after detailed route
+   * - base
+     - on all 886 nets of the rule
+     - 90.7%
+     - 61.2 ps
+     - -22.3 / -1.4 ps
+   * - nondr
+     - off all 886
+     - 94.7%
+     - 61.0 ps
+     - -21.9 / +6.7 ps
+   * - icgnondr
+     - off the 178 nets into the gates
+     - 93.1%
+     - 56.4 ps
+     - +11.6 / +0.9 ps
+   * - icg_ndr4
+     - off the nets into the gates, and on M4 to M7 on the rest
+     - 92.8%
+     - 56.9 ps
+     - +10.3 / 0.0 ps
+
+Layouts from the clock-tree stage through the final stage (flow slack on
+extracted wires, setup at SS and hold at FF; own skew and clock-net slew checks
+on the final DEF and SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Flow setup / hold
+     - Skew SS / TT / FF
+     - Clock-net slew at SS
+     - Trunk
+   * - E1
+     - icgnondr, ECO hold margin 8 ps
+     - +2.7 / +8.0 ps
+     - 58.2 / 51.4 / 47.4 ps
+     - 58.8 ps, 2 pins over
+     - 93.1%
+   * - E2a
+     - icgnondr, clock drivers up to BUFx24, hold margin 5 ps
+     - +2.6 / +5.2 ps
+     - 56.8 / 49.5 / 46.0 ps
+     - 49.2 ps
+     - 93.0%
+   * - E2b
+     - as E2a, hold margin 6.5 ps
+     - +2.5 / +6.8 ps
+     - 57.7 / 51.3 / 47.7 ps
+     - 55.0 ps, 2 pins over
+     - 93.1%
+   * - E3
+     - the rule only on the trunk nets that feed buffers alone (130 nets),
+       hold margin 6.5 ps
+     - +8.3 / +7.5 ps
+     - 58.1 / 49.4 / 44.3 ps
+     - 51.1 ps, 1 pin over
+     - 94.4%
+   * - E4
+     - E3, and three times the spacing on M3 and M4 for the nets into the gates
+     - stopped: 768 router markers after the final stage's repair
+     - 
+     - 
+     - 95.1% at route
+   * - E5
+     - E3, and clock drivers sized on to a 46 ps aim, two sizes more at most
+     - +8.4 / +7.0 ps
+     - 58.3 / 49.6 / 45.8 ps
+     - 49.0 ps
+     - 94.4%
+   * - E6
+     - E5, and twice the spacing on M3 and M4 for the nets into the gates
+     - +5.1 / +7.0 ps
+     - 57.5 / 49.1 / 46.0 ps
+     - 53.0 ps, 1 pin over
+     - 95.2%
+   * - E7
+     - E6, and a clock buffer halfway on the two nets still over the aim
+     - +4.9 / +7.0 ps
+     - 75.0 / 63.2 / 57.1 ps
+     - 51.7 ps, 1 pin over
+     - 95.2%
+
+``signoff run --only slack,clocks,electrical`` passed on E2a (setup +4.7 ps on
+``scan_in[11]`` into its chain's first flop, hold +1.8 ps on bank 22's
+accumulate words into the crossbar's stage 2) and on E6 (setup +4.8 ps on
+``scan_in[2]``, hold +4.1 ps on the same kind of path). Sign-off read hold on
+these bank-to-crossbar paths 3 to 3.4 ps below the flow.
+
+E6 is the flow from commit 0ed06ec on. The buffer that E7 put on the gated
+tree of ``032377`` delayed its registers by 17 ps, the latest of the block, and
+was not kept. The one clock pin over 50 ps in E6,
+``clkbuf_leaf_3__032353_/A``, lies 84 um west of its BUFx24 on M6; 27 ps of its
+53.0 ps leave the driver. The scan inputs' paths into their chains' first
+flops, which run through five or six hold buffers, bind setup at sign-off;
+whether a larger ECO hold margin would take setup from them was not tried on
+the E3 to E6 flow (E1 and E2a, at 8 and 5 ps, ended within 0.1 ps of each
+other there).
