@@ -53,7 +53,7 @@ def kind_rules(name, master, is_macro):
         kinds.append("hold buffers")
     if buffer and re.match(r"^(input|output)\d+$", name):
         kinds.append("port buffers")
-    if buffer and re.match(r"^(rebuffer|load_slew|wire|split)\d+$", name):
+    if buffer and re.match(r"^(rebuffer|load_slew|lumped_slew|wire|split)\d+$", name):
         kinds.append("repair buffers")
     if combinational and re.match(r"^remap\d+$", name):
         kinds.append("repair logic")

@@ -22,7 +22,7 @@ REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clkload|cts|clock_balance)")
 HOLD_NAME = re.compile(r"^hold\d+$")
-REPAIR_NAME = re.compile(r"^(rebuffer|split|load_slew|max_cap|wire|input|output|remap)\d+$")
+REPAIR_NAME = re.compile(r"^(rebuffer|split|load_slew|lumped_slew|max_cap|wire|input|output|remap)\d+$")
 
 # Memory groups, each memory in exactly one
 MEMORY_GROUPS = [

@@ -6,7 +6,7 @@ DESIGN account_case ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 40000 20000 ) ;
 ROW ROW_1_1 asap7sc7p5t 540 1080 N DO 100 BY 1 STEP 54 0 ;
-COMPONENTS 13 ;
+COMPONENTS 14 ;
     - _101_ NAND2xp5_ASAP7_75t_R + PLACED ( 1000 1080 ) N ;
     - _102_ TIELOx1_ASAP7_75t_R + PLACED ( 1500 1080 ) N ;
     - u_cfg_regs.ready$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 2000 1080 ) N ;
@@ -20,5 +20,6 @@ COMPONENTS 13 ;
     - TAP_TAPCELL_ROW_1_1 TAPCELL_ASAP7_75t_R + PLACED ( 540 1080 ) N ;
     - FILLER_1_20 DECAPx2_ASAP7_75t_R + PLACED ( 7500 1080 ) N ;
     - FILLER_1_30 FILLERxp5_ASAP7_75t_R + PLACED ( 8000 1080 ) N ;
+    - lumped_slew8 BUFx6f_ASAP7_75t_L + PLACED ( 8500 1080 ) N ;
 END COMPONENTS
 END DESIGN
