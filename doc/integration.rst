@@ -7,8 +7,8 @@ team. The port list, the streams and the registers are in the Tigress-STE
 interface document, and the function in the Tigress-STE specification.
 
 Figures name the run that made them. "The release run" is ``make signoff``
-with the release bars on a clean checkout of the release 1.2 commit e945173
-(runs/power_release.rst, section Release run), which rebuilt the layout, the
+with the release bars on a clean checkout of the release 1.2 commit 5c70529
+(runs/power_release.rst, section Third release run), which rebuilt the layout, the
 views and the own checks from the RTL. Releases 1.0 and 1.1 are described in
 the release notes; the outline, the pins and their order are unchanged since
 release 1.0. "The flow run" is the layout flow of release 1.0 (commit 4287153),
@@ -149,45 +149,46 @@ them with the stand-alone SDCs and budget for those misses.
      - Early range
    * - core_clk
      - SS
-     - 328.7
-     - 305.6 to 371.3
-     - 260.0
-     - 239.9 to 297.0
+     - 325.5
+     - 303.6 to 361.1
+     - 257.2
+     - 238.4 to 288.8
    * - core_clk
      - TT
-     - 250.7
-     - 228.8 to 289.2
-     - 200.2
-     - 181.8 to 233.3
+     - 248.0
+     - 227.6 to 276.7
+     - 197.8
+     - 180.8 to 223.5
    * - core_clk
      - FF
-     - 209.5
-     - 188.0 to 245.2
-     - 168.5
-     - 150.3 to 199.0
+     - 206.9
+     - 187.1 to 233.1
+     - 166.3
+     - 149.6 to 189.3
    * - cfg_clk
      - SS
-     - 324.8
-     - 323.6 to 325.6
-     - 259.5
-     - 258.9 to 260.1
+     - 325.1
+     - 323.8 to 325.9
+     - 259.8
+     - 259.2 to 260.4
    * - cfg_clk
      - TT
-     - 233.9
-     - 232.9 to 234.8
-     - 187.7
-     - 187.0 to 188.3
+     - 234.2
+     - 233.2 to 235.0
+     - 188.0
+     - 187.3 to 188.5
    * - cfg_clk
      - FF
-     - 183.4
-     - 182.2 to 184.3
-     - 147.7
-     - 146.9 to 148.4
+     - 183.6
+     - 182.5 to 184.5
+     - 148.0
+     - 147.1 to 148.6
 
 The figures come from the clock report of the release layout with its extracted
-wires (``make clock-report CLOCK_STAGE=final``). core_clk reaches 28,070
+wires (``make clock-report CLOCK_STAGE=final``, on the layout of the release
+commit). core_clk reaches 28,070
 registers and the 48 memories, whose clock pins lie inside the register range at
-each corner (306.0 to 352.3 ps late at SS), and cfg_clk reaches the 240 registers
+each corner (304.8 to 350.9 ps late at SS), and cfg_clk reaches the 240 registers
 of the register block. The cfg_clk rows leave out the 10 ps port skew. Every
 clock gate hangs from the root, none behind another, so each register is one gate
 below the clock port. The stand-alone SDC counts each clock's budgets from the
@@ -296,11 +297,11 @@ Each copy draws its supply through the M8 and M9 straps alone.
      - Value
      - Source
    * - Power in the workload at TT
-     - 255.5 mW (standard cells 68.4 mW, memories 187.2 mW)
+     - 255.7 mW (standard cells 68.6 mW, memories 187.1 mW)
      - power check of the release run, with the testbench's activity
    * - Current of each rail at TT
      - 0.37 A into VDD, the same out of VSS
-     - 255.5 mW / 0.7 V
+     - 255.7 mW / 0.7 V
    * - Static IR drop of the block, each rail
      - at most 2% (14 mV of 0.7 V)
      - limit of the specification
@@ -541,8 +542,9 @@ reads.
 The block's constraints source longlife.tcl from ``LONGLIFE_DIR``, or from
 build/longlife when it is unset. ``make check-longlife`` checks that both mode
 files carry the derived figures, and it passes on this installation. The trunk
-check found 98.0% of the 4,218.1 um of clock trunk on M5 to M7 in the flow run's
-final DEF (scripts/check_trunk.py).
+check found 95.2% of the 6,329.0 um of clock trunk on M5 to M7 in the final DEF
+of the release 1.2 layout (scripts/check_trunk.py; 98.0% of 4,218.1 um on
+release 1.1, before the 186 clock gates).
 
 Your timing must apply the same set-up, so that it sees the block as the
 block's sign-off sees it. Derive longlife.tcl on your installation as above and

@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of Tigress-STE, commit e945173, recovers power at the workload on the
+Release 1.2 of Tigress-STE, commit 5c70529, recovers power at the workload on the
 outline, pins and pin order of release 1.1. Each bank memory and each halo
 memory of the row buffer has its own clock gate, and so have the bank units'
 arbitrate, accumulate, write-back and drain data stages and the crossbar's
@@ -14,9 +14,15 @@ cycle ahead, forced on in reset and opened by ``scan_en``. The function,
 throughput and port timing are those of release 1.1, and the released bench
 passes unchanged.
 
-The layout is built from the netlist of the RTL as it stands (117,778 cells);
-the ECO route of release 1.1 is gone from the flow. The committed LEF abstract
-is unchanged, and the Liberty views are rebuilt.
+The layout is built from the netlist of the RTL as it stands (117,730 cells);
+the ECO route of release 1.1 is gone from the flow. Since the first release
+commit of 1.2 (e945173) the final stage buffers long wires that sign-off's
+lumped reading puts over the slew limit, and the clock nets route under a
+narrower rule: the double-width, double-spacing rule stays on the trunk nets
+that feed buffers alone, the nets into the clock gates get twice the spacing on
+M3 and M4, and the gated trees below the gates carry none (the specification,
+section Clock tree; runs/power_release.rst, section Clock nets into the gates).
+The committed LEF abstract is unchanged, and the Liberty views are rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -26,16 +32,19 @@ is unchanged, and the Liberty views are rebuilt.
      - Release 1.2
    * - Power in the workload
      - 368.6 mW
-     - 255.5 mW
+     - 255.7 mW
    * - Standard cells (clock, sequential, combinational)
      - 86.6 mW
-     - 68.4 mW
-   * - Memories (Liberty and configured)
-     - 282.1 mW
-     - 187.2 mW
+     - 68.6 mW
    * - Setup and hold at sign-off
      - +8.5 ps, +8.4 ps
-     - +1.4 ps, +4.8 ps
+     - +4.8 ps, +4.1 ps
+   * - Skew over all core_clk sinks at SS (own check)
+     - 35.4 ps
+     - 57.5 ps
+   * - Clock trunk on M5 to M7 (own check)
+     - 98.0%
+     - 95.2%
    * - Clock gates
      - 12
      - 186
@@ -44,36 +53,47 @@ Verdict
 ~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8
-HANDOFF_THREADS=8`` on a clean clone of the release commit rebuilt synthesis, the
-layout and the hand-off views, and its sign-off run FAILED on
-electrical: two pins of the tile_tdata[44] input net are over the 80 ps slew
-limit at SS (83.6 and 81.1 ps), which the flow's extraction reads under 60 ps.
-The other 29 groups passed, among them the goals (255.5 mW and 68.4 mW in
-standard cells, against 260 and 72 mW), drc, lvs, equivalence, gate-level
-simulation, mutants (90% and 85%), the record and the rebuilt views, with the
-LEF abstract equal to release 1.1's. The run took 82 minutes. The own checks of the same
-build fail on clock skew (65.7 ps at SS against 60) and on the trunk's share of
-M5 to M7 (91.1% against 95%), and setup and hold (+1.4 and +4.8 ps) are below
-the +5 ps that the release aimed at. Release 1.2 is therefore not signed off.
+HANDOFF_THREADS=8`` on a clean clone of commit 5c70529 with an empty build
+folder rebuilt synthesis, the layout and the hand-off views, and its sign-off
+run ended SIGNOFF PASS with 30 groups passed and nothing open, among them the
+goals (255.7 mW and 68.6 mW in standard cells, against 260 and 72 mW), drc,
+lvs, equivalence, gate-level simulation, mutants (90% and 85%), the record and
+the rebuilt views, with the LEF abstract equal to release 1.1's. The run took 95
+minutes (runs/power_release.rst, section Third release run). The own checks of
+the same build passed on the long-life set-up, the four-state reset, SLVT
+(16.3%), the trunk (95.2% on M5 to M7), scan flush and equivalence, and on skew
+at every corner (57.5 ps at SS); the skew check failed on the transition of one
+clock pin at SS, ``clkbuf_leaf_3__032353_/A`` at 53.0 ps against the
+specification's 50 ps. Setup and hold at sign-off, +4.8 and +4.1 ps, are below
+the +5 ps that the release aimed at. Release 1.2 is signed off by the sign-off
+command; the clock-net transition and the two margins stay open.
 
-Since the release commit, the final stage reads long wires as sign-off does and
-buffers those over the slew aim (commit a85f5b7), and commit 35a5598 carries the
-views of that layout. On it sign-off's electrical, slack and clocks groups
-passed (setup +1.5 ps, hold +4.1 ps), so the slew row left signoff/pending; the
-whole release run of that commit has not been made, and skew, the trunk's
-layers and the +5 ps margins stay open (runs/power_release.rst, section Slew on
-long wires).
+Two earlier release runs of 1.2: commit e945173 FAILED on electrical (two pins
+of the tile_tdata[44] input net over the 80 ps slew limit at SS, which the
+flow's extraction read under 60 ps), and commit 0d5ed8b, with long wires
+buffered as sign-off reads them, ended SIGNOFF PASS while its own checks failed
+on the trunk (91.1%), on skew (71.4 ps at SS) and on the clock-net transition
+(74.4 ps at SS, 10 pins). The clock routing of 5c70529 closed the trunk and the
+skew (runs/power_release.rst, section Clock nets into the gates).
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
+* One clock pin, ``clkbuf_leaf_3__032353_/A``, is at 53.0 ps at SS against the
+  50 ps limit on clock nets; it lies 84 um west of its BUFx24 on M6. Clock
+  buffers halfway on the two nets over the aim (trial E7) put 17 ps on a gated
+  tree, broke skew (75.0 ps at SS) and left another pin at 51.7 ps, so they
+  were not kept. Sign-off's clock slew item reads only the registers'
+  clock pins (37.1 ps at TT), so only the own skew check sees it.
+* Setup and hold at sign-off are +4.8 and +4.1 ps, below the +5 ps aimed at.
+  Setup binds on the scan inputs' paths into their chains' first flops, hold on
+  bank accumulate words into the crossbar's stage 2, which sign-off reads 3 to
+  3.4 ps below the flow.
+* Skew is 57.5 ps at SS against 60, with 2.5 ps to spare.
 * The memories' share of the saving rests on the fakeram views, which charge
   internal power on every clock edge whatever ``ce_in`` does and have no
   gated-clock figure of their own, and on the configured 2.5, 4.0 and 1.5 mW a
   macro. The memory figures are estimates.
-* Setup and hold at sign-off are below the +5 ps that the release aimed at
-  (+1.4 and +4.8 ps). Both are input-port and scan-shift paths, where the
-  port budgets' hold padding and setup meet (runs/power_release.rst).
 * The outputs meet the mode's port budgets, which count from the mean register
   arrival. Under the stand-alone SDCs, which count from the clock port, they are
   not closed; one attempt to time them so in the flow missed by 78.5 ps at the

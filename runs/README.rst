@@ -278,3 +278,30 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - drc pass, slew FAIL
      - L 99,293
+   * - Second release run, commit 0d5ed8b (make signoff, release bars)
+     - power_release.rst
+     - sign-off
+     - +1.5
+     - 0
+     - +4.1
+     - 0
+     - drc pass; own trunk and skew FAIL
+     - L 99,293
+   * - Trial E6, clock routing rule narrowed, sign-off slack, clocks, electrical
+     - power_release.rst
+     - sign-off, some groups
+     - +4.8
+     - 0
+     - +4.1
+     - 0
+     - not judged
+     - L 99,293
+   * - Third release run, commit 5c70529 (make signoff, release bars)
+     - power_release.rst
+     - sign-off
+     - +4.8
+     - 0
+     - +4.1
+     - 0
+     - drc pass; own clock-net slew FAIL at 1 pin
+     - L 99,293

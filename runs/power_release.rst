@@ -548,3 +548,34 @@ flops, which run through five or six hold buffers, bind setup at sign-off;
 whether a larger ECO hold margin would take setup from them was not tried on
 the E3 to E6 flow (E1 and E2a, at 8 and 5 ps, ended within 0.1 ps of each
 other there).
+
+Third release run
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8
+HANDOFF_THREADS=8`` on a clean clone of commit 5c70529 with an empty build
+folder (18:58 to 20:33) rebuilt synthesis, the layout (final DEF equal to trial
+E6's, md5 e9cc2bf6) and the views. Its sign-off run ended SIGNOFF PASS: 30
+groups passed, frozen, antenna, levels and faults not applicable, with the
+rebuilt views equal to the committed ones. Figures of that run:
+
+=====================================  ===========================================
+Figure                                 Value
+=====================================  ===========================================
+Setup at SS                            +4.787 ps (``scan_in[2]`` into its chain's first flop)
+Hold at FF                             +4.057 ps (bank accumulate words into the crossbar's stage 2)
+Power in the workload                  255.72 mW, of which 68.58 mW standard cells
+Clock, sequential, combinational       17.86, 24.97, 25.75 mW
+Sign-off clock skew, clock slew        55.7 ps, 37.1 ps (registers' clock pins at TT)
+Static IR drop                         1.02% on VDD (7.15 mV), 1.08% on VSS (7.54 mV)
+DRC, router violations                 0, 0
+Mutants                                90% all, 85% control
+=====================================  ===========================================
+
+The own checks of the same build: long-life set-up PASS, four-state reset PASS,
+SLVT 16.3% PASS, trunk 95.2% of 6,329.0 um on M5 to M7 PASS, scan flush PASS
+(32 chains, 28,310 flops), equivalence of the routed netlist EQUIVALENT. The
+skew check passed on skew at every corner (57.5 ps at SS, 49.1 at TT, 46.0 at
+FF) and failed on one clock pin at SS: ``clkbuf_leaf_3__032353_/A`` at 53.0 ps
+against 50 ps (48.7 ps at TT, 47.0 at FF). The power table of this run is
+runs/power_release_table.rst.
