@@ -112,7 +112,7 @@ check-selftest: $(CHECK_DIR)/scan_cells/primitives.v longlife equiv-selftest
 	@$(call expect_fail,trunk_low_layers,python3 scripts/check_trunk.py tests/cases/check_trunk/low_layers.def \
 	  --longlife-dir $(CHECK_LONGLIFE_DIR),FAIL: 35.1% of)
 	@$(call expect_fail,longlife_no_source,python3 scripts/check_longlife.py --sdc tests/cases/check_longlife/no_source.sdc \
-	  --kit-dir $(CHECK_LONGLIFE_DIR),sources the long-life file 0 times)
+	  --longlife-dir $(CHECK_LONGLIFE_DIR) --kit-dir $(CHECK_LONGLIFE_DIR),sources the long-life file 0 times)
 	@$(call expect_fail,longlife_weak_derates,python3 scripts/check_longlife.py \
 	  --longlife-dir tests/cases/check_longlife/weak_derates --kit-dir $(CHECK_LONGLIFE_DIR),net_delay late (global) is 1)
 	@printf "%s\n" tests/cases/check_xcheck/unreset_top.sv tb/reset_xcheck_tb.sv > $(SELFTEST_DIR)/xcheck_files.f
@@ -126,7 +126,7 @@ check-selftest: $(CHECK_DIR)/scan_cells/primitives.v longlife equiv-selftest
 	@$(call expect_fail,scan_cut_si,$(call scan_flush,$(SELFTEST_DIR)/scan_cut_si.v,$(SELFTEST_DIR)/scan_cut_si),chain 5: net)
 	@$(call expect_fail,scan_cut_se,$(call scan_flush,$(SELFTEST_DIR)/scan_cut_se.v,$(SELFTEST_DIR)/scan_cut_se),chain 5: length 4)
 	@if [ -f $(CHECK_DEF) ]; then \
-	  $(MAKE) --no-print-directory check-netlist && \
+	  $(MAKE) --no-print-directory check-netlist CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) && \
 	  python3 tests/cases/check_scan/make_cases.py cut-se --netlist $(CHECK_NETLIST) \
 	    --out $(SELFTEST_DIR)/scan_cut_layout.v > /dev/null && \
 	  { $(call expect_fail,scan_cut_layout,$(call scan_flush,$(SELFTEST_DIR)/scan_cut_layout.v,$(SELFTEST_DIR)/scan_cut_layout),chain 5: length); }; \
