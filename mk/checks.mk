@@ -106,6 +106,10 @@ check-selftest: $(CHECK_DIR)/scan_cells/primitives.v longlife equiv-selftest
 	@$(call expect_fail,skew_weak_root,env SKEW_DEF=tests/cases/check_skew/weak_root.def SKEW_CORNER=ss \
 	  SKEW_SDC=tests/cases/check_skew/clock.sdc LONGLIFE_DIR=$(CHECK_LONGLIFE_DIR) \
 	  $(call pnr_run,scripts/check_skew.tcl,$(SELFTEST_DIR)/skew_weak_root.run.log),FAIL: ss clock-net slew)
+	@$(call expect_pass,outputs_met,python3 scripts/check_views.py standalone --flat tests/cases/check_views/standalone_met.tsv \
+	  --netlist tests/cases/check_views/ports.v --label outputs)
+	@$(call expect_fail,outputs_hold_miss,python3 scripts/check_views.py standalone \
+	  --flat tests/cases/check_views/standalone_hold_miss.tsv --netlist tests/cases/check_views/ports.v --label outputs,axil_rdata hold cfg_clk: -4.200 ps)
 	@$(call expect_fail,slvt_heavy,python3 scripts/check_slvt.py tests/cases/check_slvt/slvt_heavy.v,FAIL: SLVT 4 of 8)
 	@$(call expect_pass,trunk_on_layers,python3 scripts/check_trunk.py tests/cases/check_trunk/on_trunk_layers.def \
 	  --longlife-dir $(CHECK_LONGLIFE_DIR))

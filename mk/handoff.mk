@@ -152,6 +152,17 @@ check_views = ( mkdir -p $(3) && \
       --netlist $(HANDOFF_DIR)/netlist/tigress_ste.v --label "$(HANDOFF_VIEW_MODE) $$corner" || status=1; \
   done; exit $$status )
 
+# The outputs under the stand-alone SDC of each corner, which count from the clock port as the
+# integration times them: flat timing of the final layout, every output slack met
+CHECK_OUTPUTS_DIR = $(CHECK_DIR)/outputs
+.PHONY: check-outputs
+check-outputs:
+	@test -f $(HANDOFF_DIR)/handoff.log || { echo "check-outputs: no hand-off constraints in $(HANDOFF_DIR), run make handoff"; exit 1; }
+	@rm -rf $(CHECK_OUTPUTS_DIR) && mkdir -p $(CHECK_OUTPUTS_DIR)
+	@$(call check_views_flat,$(CHECK_OUTPUTS_DIR))
+	python3 scripts/check_views.py standalone --flat $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(CHECK_OUTPUTS_DIR)/flat_$(corner).tsv) \
+	  --netlist $(HANDOFF_DIR)/netlist/tigress_ste.v --label "$(HANDOFF_VIEW_MODE) outputs"
+
 check-views:
 	@test -f $(HANDOFF_DIR)/handoff.log || { echo "check-views: no hand-off views in $(HANDOFF_DIR), run make handoff"; exit 1; }
 	@rm -rf $(CHECK_VIEWS_DIR)

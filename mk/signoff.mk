@@ -8,7 +8,7 @@ signoff: synth
 	$(MAKE) gds
 	$(MAKE) handoff HANDOFF_REPORTS=0
 	@status=0; \
-	  $(MAKE) -k signoff-run checks equiv CHECK_DEF=$(BUILD)/layout/final.def || status=1; \
+	  $(MAKE) -k signoff-run checks equiv check-outputs CHECK_DEF=$(BUILD)/layout/final.def || status=1; \
 	  $(MAKE) handoff-reports || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; exit 1; fi
 

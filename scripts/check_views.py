@@ -177,6 +177,32 @@ def compare_resolved(args):
     print(f"check_views: PASS: {args.label}: inputs agree, outputs never better")
 
 
+def check_standalone(args):
+    """The outputs under the stand-alone SDC, as the integration times them: every slack met."""
+    misses = []
+    for path in args.flat:
+        slacks = read_slacks(path)
+        worst = {}
+        for (port, check), clocks in slacks.items():
+            if port not in args.outputs:
+                continue
+            for clock, value in clocks.items():
+                if not isinstance(value, float):
+                    continue
+                if check not in worst or value < worst[check][0]:
+                    worst[check] = (value, port, clock)
+                if value < 0:
+                    misses.append(f"{path}: {port} {check} {clock}: {value:+.3f} ps")
+        if not worst:
+            sys.exit(f"check_views: FAIL: {path} times no output")
+        for check, (value, port, clock) in sorted(worst.items()):
+            print(f"check_views: {args.label}: {path}: worst output {check} under the stand-alone SDC "
+                  f"{value:+.3f} ps ({port}, {clock})")
+    if misses:
+        fail_exit(misses, f"{args.label}: outputs under the stand-alone SDC")
+    print(f"check_views: PASS: {args.label}: every output meets setup and hold under the stand-alone SDC")
+
+
 def read_outline(path):
     """Units, die, the notch's inner corner (the placement blockage at the die's northeast
     corner) and the signal pins' shapes in um."""
@@ -385,6 +411,11 @@ def main():
     resolved.add_argument("--netlist", required=True)
     resolved.add_argument("--label", required=True)
 
+    standalone = commands.add_parser("standalone", help="the outputs under the stand-alone SDC")
+    standalone.add_argument("--flat", nargs="+", required=True)
+    standalone.add_argument("--netlist", required=True)
+    standalone.add_argument("--label", required=True)
+
     lef = commands.add_parser("lef", help="the abstract as read back")
     lef.add_argument("--dump", required=True)
     lef.add_argument("--def", dest="def_file", required=True)
@@ -404,6 +435,9 @@ def main():
     elif args.command == "resolved":
         args.outputs = {name for name, direction in netlist_ports(args.netlist)[3].items() if direction == "output"}
         compare_resolved(args)
+    elif args.command == "standalone":
+        args.outputs = {name for name, direction in netlist_ports(args.netlist)[3].items() if direction == "output"}
+        check_standalone(args)
     else:
         check_lef(args)
 
