@@ -34,8 +34,12 @@ proc pnr_area_per_period {share} {
 
 # Rounds of repair on extracted wires; each round routes the changed nets,
 # extracts again and is taken back if it loses
-proc pnr_repair_routed {rounds setup_margin hold_margin slew_margin rules bottom_layer top_layer seconds} {
-  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+proc pnr_repair_routed {rounds setup_margin hold_margin slew_margin rules bottom_layer top_layer seconds {timing_only 0}} {
+  set options {}
+  if {$timing_only} {
+    lappend options -skip_design
+  }
+  repair_routed_timing {*}$options -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -design_args [list -slew_margin $slew_margin] \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
