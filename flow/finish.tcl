@@ -1,6 +1,7 @@
 # Final stage
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $repo_dir scripts lumped_slew.tcl]
+source [file join $repo_dir scripts hold_trade.tcl]
 set_thread_count $route_threads
 
 # Data pins over this slew (ps) under the lumped reading of long wires get a repeater, and
@@ -10,6 +11,26 @@ set lumped_slew_buffer BUFx6f_ASAP7_75t_L
 set data_slew_limit 80.0
 # Clock pins over this slew (ps) at SS get a larger driver, below the clock nets' limit of 50 ps
 set clock_slew_aim 46.0
+# Hold (ps) that a path keeps above the hold margin when a hold buffer is taken out for setup
+set hold_trade_spare 3.0
+
+# Edits outside the repair rounds are routed at once, inside a window of incremental global
+# routing: a repair call that finds nothing to mend makes no round and routes nothing, and an
+# undone round goes back to the unrouted edits. Two trial layouts ended so with over a thousand
+# router markers and thousands of open nets, after repeaters that the last call left unrouted.
+proc route_edits_begin {} {
+  global_route -start_incremental
+}
+proc route_edits_end {what} {
+  global layout_dir min_routing_layer max_routing_layer route_extra_time_limit
+  detailed_placement
+  global_route -end_incremental
+  set drc [file join $layout_dir finish_edits_drc.rpt]
+  file delete -force $drc
+  pnr_detailed_route $route_extra_time_limit -output_drc $drc -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  puts "finish: $what routed, [route_violations $drc] router markers"
+}
 
 open_stage eco
 set ::clock_tree_built 1
@@ -38,7 +59,9 @@ extract_parasitics -ext_model_file $extraction_rules
 set before_spef [file join $layout_dir finish_before.spef]
 write_spef $before_spef
 set long_pins [lumped_slew_pins $before_spef $layout_dir $lumped_slew_aim]
+route_edits_begin
 lumped_slew_repeat $long_pins $lumped_slew_buffer
+route_edits_end "repeaters on long wires"
 file delete $before_spef [file join $layout_dir lumped.spef]
 pnr_extract_for_timing $extraction_rules
 
@@ -51,8 +74,36 @@ pnr_extract_for_timing $extraction_rules
 # its four branches with 58.8 ps at the far pin at SS as a BUFx16f.
 # Swap the drivers of the pins in a slew report for the next size up; with a limit given, only
 # those of the pins held to that limit
+proc upsize_cell {inst reason} {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size fast vt]} {
+    puts "finish: $reason is driven by $master, left as it is"
+    return 0
+  }
+  set bigger ""
+  foreach candidate {3 4 5 6 8 10 11 12 13 16 24} {
+    if {$candidate <= $size} continue
+    foreach suffix {"" f} {
+      set name ${kind}x${candidate}${suffix}_ASAP7_75t_$vt
+      if {$bigger eq "" && [llength [get_lib_cells -quiet */$name]]} {
+        set bigger $name
+      }
+    }
+  }
+  if {$bigger eq ""} {
+    return 0
+  }
+  replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
+  puts "finish: [get_full_name $inst] $master to $bigger for $reason"
+  return 1
+}
+
+# A clock pin over the aim whose driver is the largest buffer already takes a larger buffer one
+# level up, once a call: a sharper edge into the driver comes out sharper. On release 1.2's layout
+# the BUFx24 whose far pin read 53.0 ps at SS was fed by a BUFx4 over 48 um, at 35.5 ps.
 proc upsize_slew_drivers {report {only_limit ""}} {
   set upsized 0
+  set fed {}
   foreach line [split $report "\n"] {
     if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+\s*(\(VIOLATED\))?\s*$} $line -> pin_name limit]} continue
     if {$only_limit ne "" && abs($limit - $only_limit) > 0.01} continue
@@ -60,37 +111,33 @@ proc upsize_slew_drivers {report {only_limit ""}} {
     if {![llength $pin]} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [get_cells -of_objects $driver]
-      set master [get_property $inst ref_name]
-      if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size fast vt]} {
-        puts "finish: $pin_name is driven by $master, left as it is"
+      if {[upsize_cell $inst $pin_name]} {
+        incr upsized
         continue
       }
-      set bigger ""
-      foreach candidate {3 4 5 6 8 10 11 12 13 16 24} {
-        if {$candidate <= $size} continue
-        foreach suffix {"" f} {
-          set name ${kind}x${candidate}${suffix}_ASAP7_75t_$vt
-          if {$bigger eq "" && [llength [get_lib_cells -quiet */$name]]} {
-            set bigger $name
-          }
-        }
-      }
-      if {$bigger ne ""} {
-        replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
-        puts "finish: [get_full_name $inst] $master to $bigger for $pin_name"
-        incr upsized
+      if {$only_limit eq ""} continue
+      set input [get_pins -quiet -of_objects $inst -filter "direction == input"]
+      if {[llength $input] != 1} continue
+      foreach feeder [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+        set feeder_inst [get_cells -of_objects $feeder]
+        set feeder_name [get_full_name $feeder_inst]
+        if {[lsearch -exact $fed $feeder_name] >= 0} continue
+        lappend fed $feeder_name
+        incr upsized [upsize_cell $feeder_inst "the driver of [get_full_name $inst], for $pin_name"]
       }
     }
   }
   return $upsized
 }
+route_edits_begin
 set_max_transition 60 [current_design]
 tee -variable slew_report -quiet {report_check_types -max_slew -violators}
 set upsized [upsize_slew_drivers $slew_report]
 
-# Clock pins go on to $clock_slew_aim ps, two more sizes at most: after one size up, the
-# repair rounds below left a clock pin of a gated tree at 51.1 ps at SS
-for {set pass 1} {$pass <= 2} {incr pass} {
+# Clock pins go on to $clock_slew_aim ps, four more sizes at most: after one size up, the
+# repair rounds below left a clock pin of a gated tree at 51.1 ps at SS, and with two, the far
+# pin of a BUFx24 read 50.0 ps after its feeder went from BUFx4 to BUFx5 (trial E17)
+for {set pass 1} {$pass <= 4} {incr pass} {
   set_max_transition -clock_path $clock_slew_aim [all_clocks]
   tee -variable slew_report -quiet {report_check_types -max_slew -violators}
   set more [upsize_slew_drivers $slew_report $clock_slew_aim]
@@ -103,9 +150,45 @@ read_constraints
 unset_path_exceptions -setup -to $scan_inputs
 unset_path_exceptions -hold -to $scan_inputs
 set_propagated_clock [all_clocks]
-detailed_placement
+
+# Hold buffers out where a path into SI misses the setup margin with hold to spare
+# (scripts/hold_trade.tcl)
+hold_trade $eco_setup_margin $eco_hold_margin $hold_trade_spare
+route_edits_end "upsized drivers and traded hold buffers"
+pnr_extract_for_timing $extraction_rules
+
 pnr_repair_routed 4 $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction_rules \
   $min_routing_layer $max_routing_layer $eco_route_time_limit
+
+# Outputs under the stand-alone reading. The integration times the outputs against the clock
+# port, from a flop that does not share the block's tree, so the credit for the shared clock
+# path that the mode's reference register gives is lost: 65 to 71 ps of setup and 36 to 43 ps of
+# hold on release 1.1's layout. With that credit off and every other end left out, the repair
+# rounds see the outputs as the stand-alone constraints read them, corner by corner. They come
+# after the rounds under the mode's constraints, whose hold repair left scan_out[8] 5 ps short of
+# setup under this reading when they came first (trial E19). They mend timing alone: with slew
+# repair as well they strung BUFx2 repeaters on a long net of the phase correlator, which
+# sign-off read 41 ps slower than the flow (-27.7 ps of setup, trial E14).
+set inner_ends [all_registers -data_pins]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    lappend inner_ends {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  }
+}
+sta::set_crpr_enabled 0
+set_false_path -to $inner_ends
+puts "finish: outputs under the stand-alone reading"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+pnr_repair_routed 2 $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction_rules \
+  $min_routing_layer $max_routing_layer $eco_route_time_limit 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+sta::set_crpr_enabled 1
+read_constraints
+unset_path_exceptions -setup -to $scan_inputs
+unset_path_exceptions -hold -to $scan_inputs
+set_propagated_clock [all_clocks]
 
 # Repeaters on the long wires that the repair left over the aim, and a round that routes them
 extract_parasitics -ext_model_file $extraction_rules
@@ -117,8 +200,9 @@ if {[llength $long_pins]} {
   unset_path_exceptions -setup -to $scan_inputs
   unset_path_exceptions -hold -to $scan_inputs
   set_propagated_clock [all_clocks]
+  route_edits_begin
   lumped_slew_repeat $long_pins $lumped_slew_buffer
-  detailed_placement
+  route_edits_end "repeaters on long wires"
   pnr_extract_for_timing $extraction_rules
   pnr_repair_routed 1 $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction_rules \
     $min_routing_layer $max_routing_layer $eco_route_time_limit

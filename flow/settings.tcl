@@ -59,7 +59,7 @@ set trunk_layers $kit_trunk_layers
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
-set route_threads 8
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 # Global routing counts every track. At 0.15 the tracks over the west memory
 # array (M6 alone crosses the macros) overflowed by 2 at the spectra columns.
 set routing_adjustments {M2-M7 0.0}
@@ -73,9 +73,11 @@ set route_extra_time_limit 300
 set eco_rounds 8
 set eco_slew_margin 10
 set eco_setup_margin 10.0
-# Sign-off read hold 1 ps below these stages at FF (+4.1 against +5.1 ps on release 1.2's
-# layout), so they keep 6.5 ps in hand
-set eco_hold_margin 6.5
+# Sign-off reads hold at FF about 3 ps below these stages, on the scan paths from the bank units
+# into the crossbar's stage 2: +4.1 against +7.0 ps on release 1.2's layout, and +5.1 against
+# +8.1 ps with 8 ps in hand (trial E10). Extraction that prices every net exactly read the same
+# (+4.1 against +7.0 ps, trial E11).
+set eco_hold_margin 8.0
 set eco_route_time_limit 1800
 # Repair rounds after the functional ECOs of the fix stage
 set fix_rounds 2

@@ -62,8 +62,18 @@ proc lumped_slew_location {pin} {
 # such load, driving those loads
 proc lumped_slew_repeat {pins buffer_cell} {
   set by_net {}
+  set port_nets {}
   foreach item $pins {
-    set pin [get_pins [lindex $item 0]]
+    set pin [get_pins -quiet [lindex $item 0]]
+    if {![llength $pin]} {
+      # An output port at the far end of a long wire
+      set port [get_ports -quiet [lindex $item 0]]
+      if {![llength $port]} {
+        error "lumped_slew: [lindex $item 0] is neither a pin nor a port"
+      }
+      dict lappend port_nets [get_full_name [get_nets -of_objects $port]] [get_full_name $port]
+      continue
+    }
     set net [get_nets -of_objects $pin]
     set net_name [get_full_name $net]
     if {[get_property $pin direction] eq "output"} {
@@ -102,6 +112,24 @@ proc lumped_slew_repeat {pins buffer_cell} {
     }
     puts [format "lumped_slew: %s: %s at (%.1f, %.1f) um before %d loads, %.1f um from the driver to the farthest" \
       $net_name $buffer_name {*}$middle [llength $loads] $far_distance]
+    incr inserted
+  }
+  # A net that ends at an output port and nowhere else takes the buffer after its driver
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {net_name ports} $port_nets {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      puts "lumped_slew: $net_name reaches [lindex $ports 0] and has other loads or no single driver, left as it is"
+      continue
+    }
+    set from [lumped_slew_location $driver]
+    set box [[$block findBTerm [lindex $ports 0]] getBBox]
+    set far [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set middle [list [expr {([lindex $from 0] + [lindex $far 0]) / 2.0}] [expr {([lindex $from 1] + [lindex $far 1]) / 2.0}]]
+    insert_buffer -buffer_cell $buffer_cell -net $net -location $middle -buffer_name lumped_slew -net_name lumped_slew
+    puts [format "lumped_slew: %s: a repeater at (%.1f, %.1f) um before the port %s" $net_name {*}$middle [lindex $ports 0]]
     incr inserted
   }
   puts "lumped_slew: $inserted repeaters inserted"
