@@ -579,3 +579,127 @@ skew check passed on skew at every corner (57.5 ps at SS, 49.1 at TT, 46.0 at
 FF) and failed on one clock pin at SS: ``clkbuf_leaf_3__032353_/A`` at 53.0 ps
 against 50 ps (48.7 ps at TT, 47.0 at FF). The power table of this run is
 runs/power_release_table.rst.
+
+Margins, outputs and the last clock pin
+---------------------------------------
+
+Release 1.2 left setup and hold at sign-off at +4.8 and +4.1 ps against the +5
+ps aimed at, one clock pin at 53.0 ps against the 50 ps on clock nets, and the
+outputs unmeasured under the stand-alone reading. A probe of its final layout
+with the credit for the shared clock path switched off (which is what the
+stand-alone constraints take away) read the outputs at +1.1 ps of setup at SS
+and -6.3 ps of hold at FF (``axil_rdata[30]``, 7 outputs short); the new own
+check, ``make check-outputs``, read the same build at +1.8 ps and -7.5 ps with
+the hand-off's own parasitics. The scan inputs' paths into their chains' first
+flops, which bind setup, each held five or six hold buffers, with +32 ps of hold
+to spare at FF on ``scan_in[2]``; the timing repair adds and sizes cells but
+never takes a hold buffer out.
+
+Trials, each started from a database of the release 1.2 build (route stage from
+its clock-tree database for E8; ECO and final stages from its routed database
+for E9, E10 and E14; the final stage alone from its ECO database for E11 to E13,
+and from E14's for E15 to E23). Flow figures are the final stage's, on
+extracted wires; own checks on the final DEF and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Flow setup / hold
+     - Own checks at SS
+     - Result
+   * - E8
+     - trunk rule on the 45 gated-tree nets with a load 60 um or more from the
+       driver; ECO hold margin 9 ps
+     - stopped
+     - trunk 93.7%, skew 65.6 ps, clock-net slew 69.1 ps at 5 pins
+     - the wide nets took M5 to M7 from others (a trunk net ran 52 um on M2 to
+       M4); 2,052 hold buffers of the last round left 62 pins over 80 ps under
+       the lumped reading
+   * - E9
+     - extraction that prices every net exactly; a round on the outputs under
+       the stand-alone reading; hold buffers traded back
+     - stopped
+     -
+     - 5,196 router markers: the repeaters of the last long-wire pass stayed
+       unrouted when that repair call undid its round
+   * - E10
+     - ECO hold margin 8 ps; hold buffers traded back
+     - +12.2 / +8.1 ps
+     - skew 56.1 ps, one clock pin at 51.8 ps
+     - sign-off (slack, clocks, electrical) passed: setup +12.9 ps, hold +5.1 ps
+   * - E11
+     - E9's final stage on the ECO database of release 1.2 (margin 6.5 ps)
+     - +13.4 / +7.0 ps
+     -
+     - sign-off slack: setup +9.9 ps, hold +4.1 ps; exact extraction read hold
+       as the default one did
+   * - E12
+     - E11, and clock drivers moved to the middle of their loads
+     - stopped
+     -
+     - 1,488 router markers: the last repair call found nothing to mend and
+       routed nothing
+   * - E13
+     - edits routed at once in a window of incremental global routing; two
+       BUFx24 moved to the middle of their loads
+     - +12.5 / +7.0 ps
+     - skew 80.8 ps, clock-net slew 58.6 ps at 4 pins
+     - the BUFx24 moved 29 um from the clock gate that feeds it slowed bank 7's
+       tree
+   * - E14
+     - margin 8 ps, edits routed at once, the outputs' round (with slew repair)
+       ahead of the main rounds, only buffer-fed drivers moved (none was)
+     - +13.6 / +8.4 ps
+     - skew 56.1 ps, clock pin 50.0 ps (over)
+     - sign-off slack FAILED, -27.7 ps on ``u_phase_correlator.word1[87]``:
+       slew repair in the outputs' rounds strung three BUFx2 on a long net,
+       which sign-off read 41 ps slower than the flow
+   * - E15
+     - E14, with the drivers of pins over 46 ps moved
+     - +12.9 / +8.4 ps
+     - skew 62.7 ps, clock pin 58.2 ps
+     - the moved net was routed again with 14 um on M4
+   * - E16
+     - E14, with the trunk rule on the two slow nets instead
+     - not judged
+     -
+     - both nets were routed again on M2 to M4 (136 um and 103 um there)
+   * - E17
+     - E14; a clock pin whose driver is a BUFx24 grows the driver's feeder
+       (two passes)
+     - +13.2 / +8.5 ps
+     - skew 56.4 ps, clock pin 50.0 ps (within)
+     -
+   * - E18
+     - E17 with four passes
+     - +14.8 / +8.4 ps
+     - skew 56.2 ps, clock pin 49.8 ps
+     -
+   * - E19
+     - E18; the outputs' round mends timing alone
+     - +12.5 / +8.3 ps
+     - skew 56.6 ps, clock pin 50.0 ps (over); trunk 95.2%
+     - sign-off slack passed: setup +13.6 ps, hold +5.4 ps; probe: the main
+       rounds' hold repair left ``scan_out[8]`` 5.0 ps short of setup under the
+       stand-alone reading
+   * - E20 to E22
+     - the outputs' round after the main rounds; clock buffers moved up to
+       12 um towards their drivers
+     - E20 stopped on an output port in the long-wire pass
+     - E21 skew 67.5 ps; E22 (leaf buffers only) clock pin 61.7 ps
+     - a clock net routed again in the final stage went low each time
+   * - E23
+     - E19 with the outputs' round after the main rounds and long-wire
+       repeaters before output ports
+     - +11.5 / +8.5 ps
+     - skew 56.2 ps, clock pin 50.5 ps (over); trunk 95.2%
+     - probe: outputs at +7.7 ps of setup at SS and +14.8 ps of hold at FF
+       under the stand-alone reading
+
+E23 is the flow from commit dd86413 on. Every edit of a clock net's route in the
+final stage (a moved driver, a moved load, a wider rule) was routed partly on
+M2 to M4 and ended slower than the net it replaced, so the one pin of gate
+032353's tree stays at the mercy of its 84 um single-width M6 wire: 49.8 to
+50.5 ps at SS over E17 to E23, against 53.0 ps on release 1.2.
