@@ -7,8 +7,8 @@ team. The port list, the streams and the registers are in the Tigress-STE
 interface document, and the function in the Tigress-STE specification.
 
 Figures name the run that made them. "The release run" is ``make signoff``
-with the release bars on a clean checkout of the release 1.2 commit 5c70529
-(runs/power_release.rst, section Third release run), which rebuilt the layout, the
+with the release bars on a clean checkout of the release 1.2 commit 0af29af
+(runs/power_release.rst, section Fourth release run), which rebuilt the layout, the
 views and the own checks from the RTL. Releases 1.0 and 1.1 are described in
 the release notes; the outline, the pins and their order are unchanged since
 release 1.0. "The flow run" is the layout flow of release 1.0 (commit 4287153),
@@ -134,9 +134,12 @@ timing reads the outputs the stand-alone way, against the clock port. That
 reading loses the credit of the shared tree that the block's own sign-off
 gives, 65 to 71 ps of setup and 36 to 43 ps of hold on the layout of release 1.1,
 where 3 outputs missed setup at SS and 10 missed hold at FF by up to 4.2 ps. The
-outputs of release 1.2 are closed under the block's reading only; they were not
-closed, nor measured, under the stand-alone one (runs/power_release.rst). Time
-them with the stand-alone SDCs and budget for those misses.
+layout of release 1.2 closes the outputs under both readings: its final stage
+repairs them with that credit taken away, and ``make check-outputs`` times the
+final layout flat under the stand-alone SDC of SS and of FF. In the release run
+every output met both, the worst at +9.5 ps of setup at SS
+(``drain_tdata[201]``) and +13.6 ps of hold at FF (``axil_rdata[30]``). Time them with the
+stand-alone SDCs.
 
 .. list-table:: Insertion delay to the registers (ps, long-life derates included)
    :header-rows: 1
@@ -149,46 +152,46 @@ them with the stand-alone SDCs and budget for those misses.
      - Early range
    * - core_clk
      - SS
-     - 325.5
-     - 303.6 to 361.1
-     - 257.2
-     - 238.4 to 288.8
+     - 325.4
+     - 303.6 to 359.8
+     - 257.1
+     - 238.4 to 288.1
    * - core_clk
      - TT
-     - 248.0
-     - 227.6 to 276.7
-     - 197.8
-     - 180.8 to 223.5
+     - 247.9
+     - 227.6 to 276.6
+     - 197.7
+     - 180.8 to 223.6
    * - core_clk
      - FF
      - 206.9
-     - 187.1 to 233.1
-     - 166.3
-     - 149.6 to 189.3
+     - 187.1 to 233.0
+     - 166.2
+     - 149.6 to 189.2
    * - cfg_clk
      - SS
-     - 325.1
-     - 323.8 to 325.9
-     - 259.8
-     - 259.2 to 260.4
+     - 325.2
+     - 323.8 to 326.0
+     - 259.9
+     - 259.2 to 260.5
    * - cfg_clk
      - TT
-     - 234.2
-     - 233.2 to 235.0
+     - 234.3
+     - 233.3 to 235.1
      - 188.0
-     - 187.3 to 188.5
+     - 187.3 to 188.6
    * - cfg_clk
      - FF
-     - 183.6
+     - 183.7
      - 182.5 to 184.5
      - 148.0
-     - 147.1 to 148.6
+     - 147.2 to 148.6
 
 The figures come from the clock report of the release layout with its extracted
 wires (``make clock-report CLOCK_STAGE=final``, on the layout of the release
 commit). core_clk reaches 28,070
 registers and the 48 memories, whose clock pins lie inside the register range at
-each corner (304.8 to 350.9 ps late at SS), and cfg_clk reaches the 240 registers
+each corner (304.9 to 350.7 ps late at SS), and cfg_clk reaches the 240 registers
 of the register block. The cfg_clk rows leave out the 10 ps port skew. Every
 clock gate hangs from the root, none behind another, so each register is one gate
 below the clock port. The stand-alone SDC counts each clock's budgets from the
@@ -297,11 +300,11 @@ Each copy draws its supply through the M8 and M9 straps alone.
      - Value
      - Source
    * - Power in the workload at TT
-     - 255.7 mW (standard cells 68.6 mW, memories 187.1 mW)
+     - 255.8 mW (standard cells 68.7 mW, memories 187.1 mW)
      - power check of the release run, with the testbench's activity
    * - Current of each rail at TT
      - 0.37 A into VDD, the same out of VSS
-     - 255.7 mW / 0.7 V
+     - 255.8 mW / 0.7 V
    * - Static IR drop of the block, each rail
      - at most 2% (14 mV of 0.7 V)
      - limit of the specification
@@ -542,7 +545,7 @@ reads.
 The block's constraints source longlife.tcl from ``LONGLIFE_DIR``, or from
 build/longlife when it is unset. ``make check-longlife`` checks that both mode
 files carry the derived figures, and it passes on this installation. The trunk
-check found 95.2% of the 6,329.0 um of clock trunk on M5 to M7 in the final DEF
+check found 95.2% of the 6,331.3 um of clock trunk on M5 to M7 in the final DEF
 of the release 1.2 layout (scripts/check_trunk.py; 98.0% of 4,218.1 um on
 release 1.1, before the 186 clock gates).
 

@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of Tigress-STE, commit 5c70529, recovers power at the workload on the
+Release 1.2 of Tigress-STE, commit 0af29af, recovers power at the workload on the
 outline, pins and pin order of release 1.1. Each bank memory and each halo
 memory of the row buffer has its own clock gate, and so have the bank units'
 arbitrate, accumulate, write-back and drain data stages and the crossbar's
@@ -15,14 +15,18 @@ throughput and port timing are those of release 1.1, and the released bench
 passes unchanged.
 
 The layout is built from the netlist of the RTL as it stands (117,730 cells);
-the ECO route of release 1.1 is gone from the flow. Since the first release
-commit of 1.2 (e945173) the final stage buffers long wires that sign-off's
-lumped reading puts over the slew limit, and the clock nets route under a
-narrower rule: the double-width, double-spacing rule stays on the trunk nets
-that feed buffers alone, the nets into the clock gates get twice the spacing on
-M3 and M4, and the gated trees below the gates carry none (the specification,
-section Clock tree; runs/power_release.rst, section Clock nets into the gates).
-The committed LEF abstract is unchanged, and the Liberty views are rebuilt.
+the ECO route of release 1.1 is gone from the flow. The clock nets route under a
+narrower rule than in release 1.1: the double-width, double-spacing rule stays
+on the trunk nets that feed buffers alone, the nets into the clock gates get
+twice the spacing on M3 and M4, and the gated trees below the gates carry none
+(the specification, section Clock tree). The final stage buffers long wires
+that sign-off's lumped reading puts over the slew limit, trades hold buffers
+back for setup on the paths from the scan inputs, repairs the outputs as the
+integration times them (against the clock port, without the credit for the
+block's shared tree), and grows the feeder of a clock buffer whose far pin
+stays slow (runs/power_release.rst, section Margins, outputs and the last clock
+pin). The committed LEF abstract is unchanged, and the Liberty views are
+rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -32,19 +36,22 @@ The committed LEF abstract is unchanged, and the Liberty views are rebuilt.
      - Release 1.2
    * - Power in the workload
      - 368.6 mW
-     - 255.7 mW
+     - 255.8 mW
    * - Standard cells (clock, sequential, combinational)
      - 86.6 mW
-     - 68.6 mW
+     - 68.7 mW
    * - Setup and hold at sign-off
      - +8.5 ps, +8.4 ps
-     - +4.8 ps, +4.1 ps
+     - +8.1 ps, +5.5 ps
    * - Skew over all core_clk sinks at SS (own check)
      - 35.4 ps
-     - 57.5 ps
+     - 56.2 ps
    * - Clock trunk on M5 to M7 (own check)
      - 98.0%
      - 95.2%
+   * - Outputs under the stand-alone SDCs (own check)
+     - 3 setup and 10 hold misses, down to -4.2 ps
+     - +9.5 ps of setup at SS, +13.6 ps of hold at FF
    * - Clock gates
      - 12
      - 186
@@ -53,51 +60,57 @@ Verdict
 ~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8
-HANDOFF_THREADS=8`` on a clean clone of commit 5c70529 with an empty build
+HANDOFF_THREADS=8`` on a clean clone of commit 0af29af with an empty build
 folder rebuilt synthesis, the layout and the hand-off views, and its sign-off
-run ended SIGNOFF PASS with 30 groups passed and nothing open, among them the
-goals (255.7 mW and 68.6 mW in standard cells, against 260 and 72 mW), drc,
-lvs, equivalence, gate-level simulation, mutants (90% and 85%), the record and
-the rebuilt views, with the LEF abstract equal to release 1.1's. The run took 95
-minutes (runs/power_release.rst, section Third release run). The own checks of
-the same build passed on the long-life set-up, the four-state reset, SLVT
-(16.3%), the trunk (95.2% on M5 to M7), scan flush and equivalence, and on skew
-at every corner (57.5 ps at SS); the skew check failed on the transition of one
-clock pin at SS, ``clkbuf_leaf_3__032353_/A`` at 53.0 ps against the
-specification's 50 ps. Setup and hold at sign-off, +4.8 and +4.1 ps, are below
-the +5 ps that the release aimed at. Release 1.2 is signed off by the sign-off
-command; the clock-net transition and the two margins stay open.
+run ended SIGNOFF PASS with 29 groups passed and nothing open, among them the
+goals (255.8 mW and 68.7 mW in standard cells, against 260 and 72 mW),
+drc, lvs, equivalence, gate-level simulation, mutants (27 of 30 and 17 of 20 caught, 90% and 85%), the record
+and the rebuilt views, with the LEF abstract equal to release 1.1's. The run
+took 90 minutes (runs/power_release.rst, section Fourth release run). Its lock
+group had nothing to compare, since that clone lay where the locked copies are
+out of its reach; ``signoff run --only lock`` on a checkout of the same commit
+beside them passed (3 of 3 items).
+Setup and hold at sign-off, +8.1 and +5.5 ps, meet the +5 ps that the release
+aimed at. The own checks of the same build passed on the long-life set-up, the
+four-state reset, SLVT (16.2%), the trunk (95.2% on M5 to M7), scan flush,
+equivalence, skew at every corner (56.2 ps at SS) and the outputs under the
+stand-alone SDCs (+9.5 ps of setup at SS on ``drain_tdata[201]``, +13.6 ps of hold
+at FF on ``axil_rdata[30]``); the skew check failed on the transition of one clock
+pin at SS, ``clkbuf_leaf_3__032353_/A`` at 50.5 ps against the
+specification's 50 ps. Release 1.2 is signed off by the sign-off command; the
+clock-net transition of that pin stays open.
 
-Two earlier release runs of 1.2: commit e945173 FAILED on electrical (two pins
-of the tile_tdata[44] input net over the 80 ps slew limit at SS, which the
-flow's extraction read under 60 ps), and commit 0d5ed8b, with long wires
-buffered as sign-off reads them, ended SIGNOFF PASS while its own checks failed
-on the trunk (91.1%), on skew (71.4 ps at SS) and on the clock-net transition
-(74.4 ps at SS, 10 pins). The clock routing of 5c70529 closed the trunk and the
-skew (runs/power_release.rst, section Clock nets into the gates).
+Three earlier release commits of 1.2 were run the same way: e945173 FAILED on
+electrical (two pins of the tile_tdata[44] input net over the 80 ps slew limit
+at SS, which the flow's extraction read under 60 ps); 0d5ed8b ended SIGNOFF
+PASS while its own checks failed on the trunk (91.1%), on skew (71.4 ps at SS)
+and on the clock-net transition (74.4 ps at SS, 10 pins); and 5c70529 ended
+SIGNOFF PASS with setup +4.8 ps and hold +4.1 ps, below the aim, with one clock
+pin at 53.0 ps and the outputs missing hold by up to 7.5 ps under the
+stand-alone SDCs (7 outputs of ``axil_rdata`` at FF).
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-* One clock pin, ``clkbuf_leaf_3__032353_/A``, is at 53.0 ps at SS against the
-  50 ps limit on clock nets; it lies 84 um west of its BUFx24 on M6. Clock
-  buffers halfway on the two nets over the aim (trial E7) put 17 ps on a gated
-  tree, broke skew (75.0 ps at SS) and left another pin at 51.7 ps, so they
-  were not kept. Sign-off's clock slew item reads only the registers'
-  clock pins (37.1 ps at TT), so only the own skew check sees it.
-* Setup and hold at sign-off are +4.8 and +4.1 ps, below the +5 ps aimed at.
-  Setup binds on the scan inputs' paths into their chains' first flops, hold on
-  bank accumulate words into the crossbar's stage 2, which sign-off reads 3 to
-  3.4 ps below the flow.
-* Skew is 57.5 ps at SS against 60, with 2.5 ps to spare.
+* One clock pin, ``clkbuf_leaf_3__032353_/A``, is at 50.5 ps at SS against
+  the 50 ps limit on clock nets (53.0 ps in commit 5c70529); it lies 84 um west
+  of its BUFx24 on a single-width M6 wire. Every change of that net's route
+  that was tried in the final stage (a moved driver, a moved load, a wider
+  rule) was routed partly on M2 to M4 and ended slower; the larger feeder
+  brought it to within 0.5 ps of the limit. Sign-off's clock slew item reads
+  only the registers' clock pins (35.3 ps at TT), so only the own skew
+  check sees it.
+* The trunk holds 95.2% of its wirelength on M5 to M7, above the
+  specification's 95% and below the 97% that this release aimed at: 230 of the
+  306 um off those layers lie in 311 trunk nets shorter than 10 um, which the
+  router lays between neighbouring buffers on M2 and M3.
+* Hold at sign-off reads about 3 ps below the flow on the scan paths from the
+  bank units into the crossbar's stage 2, so the flow keeps 8 ps in hand for
+  +5.5 ps at sign-off.
 * The memories' share of the saving rests on the fakeram views, which charge
   internal power on every clock edge whatever ``ce_in`` does and have no
   gated-clock figure of their own, and on the configured 2.5, 4.0 and 1.5 mW a
   macro. The memory figures are estimates.
-* The outputs meet the mode's port budgets, which count from the mean register
-  arrival. Under the stand-alone SDCs, which count from the clock port, they are
-  not closed; one attempt to time them so in the flow missed by 78.5 ps at the
-  clock tree and was taken out (runs/power_release.rst).
 * The placement repairs (slew on about 12,000 nets at placement, most from
   trees that synthesis leaves to the layout) and the scan order after the
   clock tree were not reworked for this release.

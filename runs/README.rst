@@ -305,3 +305,48 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - drc pass; own clock-net slew FAIL at 1 pin
      - L 99,293
+   * - Trial E10, ECO hold margin 8 ps and hold buffers traded back, sign-off slack, clocks, electrical
+     - power_release.rst
+     - sign-off, some groups
+     - +12.9
+     - 0
+     - +5.1
+     - 0
+     - not judged
+     - L 99,293
+   * - Trial E14, outputs repaired under the stand-alone reading with slew repair, sign-off slack, electrical
+     - power_release.rst
+     - sign-off, some groups
+     - -27.7
+     - -27.7
+     - +5.2
+     - 0
+     - not judged
+     - L 99,293
+   * - Trial E19, the outputs' round timing-only, sign-off slack, electrical
+     - power_release.rst
+     - sign-off, some groups
+     - +13.6
+     - 0
+     - +5.4
+     - 0
+     - not judged
+     - L 99,293
+   * - Trial E23, the outputs' round after the main rounds, sign-off slack, electrical
+     - power_release.rst
+     - sign-off, some groups
+     - +8.1
+     - 0
+     - +5.5
+     - 0
+     - not judged
+     - L 99,293
+   * - Fourth release run, commit 0af29af (make signoff, release bars)
+     - power_release.rst
+     - sign-off
+     - +8.1
+     - 0
+     - +5.5
+     - 0
+     - drc pass; own clock-net slew FAIL at 1 pin
+     - L 99,293

@@ -703,3 +703,52 @@ final stage (a moved driver, a moved load, a wider rule) was routed partly on
 M2 to M4 and ended slower than the net it replaced, so the one pin of gate
 032353's tree stays at the mercy of its 84 um single-width M6 wire: 49.8 to
 50.5 ps at SS over E17 to E23, against 53.0 ps on release 1.2.
+
+``signoff run --only slack,electrical`` on E23 passed both: setup +8.1 ps at SS
+(``drain_tready`` into ``drain_tdata[56]``), hold +5.5 ps at FF (bank 12's
+``acc_forward[0]`` into bank 0's ``drain_data[43]`` SI). ``make gds`` and ``make
+handoff`` on a clean clone of dd86413 rebuilt E23's final DEF byte for byte (md5
+8be59fd5), and ``make check-outputs`` on that build passed: worst output setup
++9.5 ps at SS (``drain_tdata[201]``), worst output hold +13.6 ps at FF
+(``axil_rdata[30]``), where the build of 5c70529 read +1.8 and -7.5 ps with 7
+outputs short.
+
+Fourth release run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8
+HANDOFF_THREADS=8`` on a clean clone of commit 0af29af with an empty build
+folder (23:50 to 01:20, 90 minutes) rebuilt synthesis, the layout (final DEF
+equal to trial E23's, md5 8be59fd5) and the views. Its sign-off run ended
+SIGNOFF PASS: 29 groups passed, with lock, frozen, antenna, levels and faults not
+applicable, and the rebuilt views equal to the committed ones. The lock group
+had nothing to compare because that clone lay out of reach of the locked
+copies; ``signoff run --only lock`` on a checkout of 0af29af beside them passed
+3 of 3 items. Figures of that run:
+
+=====================================  ===========================================
+Figure                                 Value
+=====================================  ===========================================
+Setup at SS                            +8.083 ps (``drain_tready`` into ``drain_tdata[56]``)
+Hold at FF                             +5.472 ps (bank 12's ``acc_forward[0]`` into bank 0's ``drain_data[43]`` SI)
+Power in the workload                  255.83 mW, of which 68.69 mW standard cells
+Clock, sequential, combinational       17.86, 24.97, 25.86 mW
+Sign-off clock skew, clock slew        54.2 ps, 35.3 ps (registers' clock pins at TT)
+Static IR drop                         0.95% on VDD (6.65 mV), 1.08% on VSS (7.57 mV)
+DRC, router violations                 0, 0
+Mutants                                90% all, 85% control
+=====================================  ===========================================
+
+The flow's own final report of the same layout read setup +11.5 ps and hold
++8.5 ps. The own checks of the same build: long-life set-up PASS, four-state
+reset PASS, SLVT 16.2% of 207,245 cells PASS, trunk 95.2% of 6,331.3 um on M5 to
+M7 PASS, scan flush PASS (32 chains, 28,310 flops), equivalence of the routed
+netlist EQUIVALENT, outputs under the stand-alone SDCs PASS (worst setup +9.5 ps
+at SS on ``drain_tdata[201]``, worst hold +13.6 ps at FF on ``axil_rdata[30]``).
+The skew check passed on skew at every corner (56.2 ps at SS, 49.0 at TT, 45.9
+at FF) and failed on one clock pin at SS: ``clkbuf_leaf_3__032353_/A`` at
+50.5 ps against 50 ps (46.4 ps at TT, 44.7 at FF). ``make signoff`` therefore
+ended with a failure after every check had run. The power table of this run is
+runs/power_release_table.rst; the clock report of the final layout
+(``make clock-report CLOCK_STAGE=final``) gives the insertion delays in the
+integration notes.
