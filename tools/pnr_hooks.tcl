@@ -55,3 +55,9 @@ proc pnr_check_drc {path} {
 proc pnr_report_power {corner} {
   report_power -corner $corner
 }
+
+# Setup repair that rebuilds no cones of logic, whose new cells are placed
+# afresh, registers among them
+proc pnr_repair_setup_in_place {args} {
+  repair_timing {*}$args -skip_remap
+}
