@@ -1,6 +1,7 @@
 # Clock tree stage
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $repo_dir scripts clock_trunk.tcl]
+source [file join $repo_dir scripts scan_stitch.tcl]
 
 open_stage place
 read_constraints
@@ -26,6 +27,7 @@ if {$use_region_trunk} {
   pnr_clock_tree $cts_max_skew -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none
 }
 clock_trunk_rule clock_trunk
+clock_pull_far_loads $clock_pull_distance $clock_pull_target $clock_pull_buffer
 
 # Bring the cfg_clk tree to the latency of the core_clk tree
 set ::clock_tree_built 1
@@ -33,6 +35,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 clock_balance cfg_clk core_clk $balance_buffer $balance_step
 detailed_placement
+clock_far_loads_report $clock_pull_distance
+
+# Scan chains in leaf order, so that shift neighbours share a leaf net and their hold
+# paths see no skew
+scan_reorder_by_leaf $scan_chains
 
 # Time against the built tree
 set ::clock_tree_built 1

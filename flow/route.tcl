@@ -33,8 +33,11 @@ report_worst_slack -min -digits 1
 # some 260 um over the bank array, and placement's estimates of them came out
 # up to 130 ps short of the global routes. Design-rule repair stays with the
 # clock tree stage, because its buffers here overfill the memory channels.
+# The repair rebuilds no logic here: in trial E27 the rebuilt cones took ten
+# drain-data registers of the banks 48 to 94 um from their leaf buffers after the
+# tree was built, and one of their clock pins to 50.8 ps of transition at SS.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+pnr_repair_setup_in_place -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $layout_dir route_congestion_incremental.rpt]

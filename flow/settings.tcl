@@ -55,6 +55,11 @@ set balance_step 25.0
 set trunk_buffer BUFx16f_ASAP7_75t_R
 set trunk_repeat_distance 100.0
 set trunk_layers $kit_trunk_layers
+# Below the clock gates, buffers further than the distance from their driver move towards
+# the target distance and grow to at least the given size (scripts/clock_trunk.tcl)
+set clock_pull_distance 80.0
+set clock_pull_target 62.0
+set clock_pull_buffer BUFx8_ASAP7_75t_SL
 
 # Routing
 set min_routing_layer M2

@@ -9,7 +9,7 @@ LAYOUT_COMMON = flow/config.mk flow/settings.tcl tools/pnr_hooks.tcl mk/flow.mk 
 # Inputs of each stage; a stage restarts from the previous stage's database
 inputs_floorplan = $(NETLIST) scripts/floorplan.py flow/floorplan.tcl flow/pdn.tcl scripts/scan_swap.tcl $(LAYOUT_COMMON)
 inputs_place = $(LAYOUT_DIR)/floorplan.odb flow/place.tcl scripts/scan_stitch.tcl $(LAYOUT_COMMON)
-inputs_cts = $(LAYOUT_DIR)/place.odb flow/cts.tcl scripts/clock_trunk.tcl $(LAYOUT_COMMON)
+inputs_cts = $(LAYOUT_DIR)/place.odb flow/cts.tcl scripts/clock_trunk.tcl scripts/scan_stitch.tcl $(LAYOUT_COMMON)
 inputs_route = $(LAYOUT_DIR)/cts.odb flow/route.tcl scripts/clock_trunk.tcl $(LAYOUT_COMMON)
 inputs_eco = $(LAYOUT_DIR)/route.odb flow/eco.tcl $(LAYOUT_COMMON)
 inputs_final = $(LAYOUT_DIR)/eco.odb flow/finish.tcl scripts/lumped_slew.tcl scripts/hold_trade.tcl scripts/lump_spef.py $(LAYOUT_COMMON)

@@ -351,3 +351,139 @@ proc clock_balance {early late buffer step} {
   }
   return $added
 }
+
+# The nets of the gated trees: each clock gate's output net and every net below it
+# through buffers and inverters
+proc clock_gated_tree_nets {} {
+  set block [ord::get_db_block]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend frontier $output
+      }
+    }
+  }
+  set nets {}
+  set seen [dict create]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $nets
+}
+
+# Pull the far loads of the gated trees towards their drivers. Below a clock gate the
+# nets run on single-width wires, and a buffer that the tree builder left 85 um or more
+# from its driver saw up to 50 ps of transition at SS on the extracted layout, the limit
+# on clock nets. A buffer farther than the distance moves along the line to its driver
+# towards the target distance, so that its own net takes the length over, but never so
+# far that one of its own loads comes to lie beyond the distance. A pulled buffer under
+# the given size grows to it, for its longer net: a BUFx4 pulled 15 um in trial E25 gave
+# its registers 4 ps more latency, and they were the latest of the block. A buffer added
+# halfway instead (trial E24) put 25 ps on such a branch and the skew at 81 ps.
+# Legalization follows. Only buffers move.
+proc clock_pull_far_loads {max_distance target grown} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grown_master [[ord::get_db] findMaster $grown]
+  regexp {^BUFx(\d+)} $grown grown_drive
+  set moved 0
+  set skipped 0
+  foreach net [clock_gated_tree_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [clock_point $driver] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [clock_point $iterm] x y
+      set distance [expr {double(abs($x - $dx) + abs($y - $dy))}]
+      if {$distance <= $max_distance * $dbu} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^BUFx(\d+)} $master -> drive]} {
+        puts "clock_pull_far_loads: [clock_pin_name $iterm] lies far on [$net getName], left as it is"
+        incr skipped
+        continue
+      }
+      # The buffer's own farthest load bounds the pull
+      set own_far 0.0
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [clock_point $load] lx ly
+        set own_far [expr {max($own_far, abs($lx - $x) + abs($ly - $y))}]
+      }
+      set pull [expr {min($distance - $target * $dbu, $max_distance * $dbu - $own_far)}]
+      if {$pull < 5.0 * $dbu} {
+        puts [format "clock_pull_far_loads: %s on %s, %.1f um from the driver, left: its own load lies %.1f um away" \
+          [$inst getName] [$net getName] [expr {$distance / $dbu}] [expr {$own_far / $dbu}]]
+        incr skipped
+        continue
+      }
+      set share [expr {$pull / $distance}]
+      set nx [expr {round($x + $share * ($dx - $x))}]
+      set ny [expr {round($y + $share * ($dy - $y))}]
+      lassign [$inst getLocation] ox oy
+      $inst setLocation [expr {$ox + $nx - $x}] [expr {$oy + $ny - $y}]
+      if {$drive < $grown_drive} {
+        $inst swapMaster $grown_master
+      }
+      puts [format "clock_pull_far_loads: %s (%s) on %s, %.1f um from the driver, moved %.1f um to (%.1f, %.1f), now %s" \
+        [$inst getName] $master [$net getName] [expr {$distance / $dbu}] [expr {$pull / $dbu}] \
+        [expr {$nx / double($dbu)}] [expr {$ny / double($dbu)}] [[$inst getMaster] getName]]
+      incr moved
+    }
+  }
+  puts "clock_pull_far_loads: $moved buffers pulled towards their drivers, $skipped far loads left"
+  return $moved
+}
+
+# Longest driver-to-load distance on the gated trees' nets, after legalization
+proc clock_far_loads_report {max_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set worst 0.0
+  set over 0
+  foreach net [clock_gated_tree_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [clock_point $driver] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [clock_point $iterm] x y
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+      set worst [expr {max($worst, $distance)}]
+      if {$distance > $max_distance} {
+        incr over
+      }
+    }
+  }
+  puts [format "clock_far_loads_report: longest gated-tree load %.1f um from its driver, %d over %.1f um" $worst $over $max_distance]
+}

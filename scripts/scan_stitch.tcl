@@ -271,3 +271,155 @@ proc scan_stitch {chains core_clock config_clock} {
   set ordered [scan_connect $block $chain $ordered]
   puts "scan_stitch: chain $chain has [llength $ordered] flops"
 }
+
+# The flop whose SI a net reaches, directly or through buffers and inverters, or the
+# scan_out port that it reaches; returns {kind object}
+proc scan_successor {net out_name} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach n $frontier {
+      foreach bterm [$n getBTerms] {
+        if {[$bterm getName] eq $out_name} {
+          return [list port $bterm]
+        }
+      }
+      foreach iterm [$n getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return {}
+}
+
+# The flops of one chain in shift order, from its scan_in port
+proc scan_chain_flops {block chain} {
+  set out_name "scan_out\[$chain\]"
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while 1 {
+    set step [scan_successor $net $out_name]
+    if {![llength $step]} {
+      error "scan_reorder: chain $chain breaks after [llength $flops] flops at net [$net getName]"
+    }
+    lassign $step kind object
+    if {$kind eq "port"} {
+      return $flops
+    }
+    lappend flops $object
+    if {[llength $flops] > 100000} {
+      error "scan_reorder: chain $chain does not end"
+    }
+    set net [[$object findITerm QN] getNet]
+  }
+}
+
+# The cell input on the last flop's QN net whose path leads to the scan_out port
+proc scan_out_input {block chain last} {
+  set out_name "scan_out\[$chain\]"
+  foreach iterm [[[$last findITerm QN] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set step [scan_successor [[$inst findITerm Y] getNet] $out_name]
+    if {[llength $step] && [lindex $step 0] eq "port"} {
+      return $iterm
+    }
+  }
+  error "scan_reorder: chain $chain: no cell on the last flop's output leads to $out_name"
+}
+
+# Take away buffers and inverters that drive nothing, and their nets
+proc scan_sweep_dead {block} {
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        lappend dead $inst
+        continue
+      }
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$output getBTerms]] == 0} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} {
+      return $removed
+    }
+    foreach inst $dead {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+}
+
+# Order each chain after the clock tree so that neighbours share a leaf net. A chain
+# keeps its flops, and so its wedge and its length; its leaf groups follow one another
+# in the order in which the placed chain first meets them, and the flops of a group keep
+# their placed order. Each SI then hangs directly on its new predecessor's QN, the first
+# on the scan_in port's net as before, and the scan_out port's cell on the last flop's
+# QN. Buffers and inverters left driving nothing are taken away.
+proc scan_reorder_by_leaf {chains} {
+  set block [ord::get_db_block]
+  set before 0
+  set after 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [scan_chain_flops $block $chain]
+    set groups [dict create]
+    set previous ""
+    foreach inst $flops {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend groups $leaf $inst
+      if {$leaf ne $previous} {
+        incr before
+      }
+      set previous $leaf
+    }
+    set ordered {}
+    dict for {leaf members} $groups {
+      lappend ordered {*}$members
+    }
+    incr after [dict size $groups]
+    if {$ordered eq $flops} continue
+    set first_net [[[lindex $flops 0] findITerm SI] getNet]
+    set out_input [scan_out_input $block $chain [lindex $flops end]]
+    set net $first_net
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    $out_input disconnect
+    $out_input connect $net
+    if {[scan_chain_flops $block $chain] ne $ordered} {
+      error "scan_reorder: chain $chain does not trace in its new order"
+    }
+  }
+  set removed [scan_sweep_dead $block]
+  puts "scan_reorder: $chains chains, $before leaf changes along the chains before, $after after; $removed dead buffers and inverters removed"
+}
