@@ -350,3 +350,12 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - drc pass; own clock-net slew FAIL at 1 pin
      - L 99,293
+   * - Trial E29, gated-tree far loads pulled, scan chains in leaf order, routing repair without rebuilt cones, sign-off slack, electrical
+     - power_release.rst
+     - sign-off, some groups
+     - +11.0
+     - 0
+     - +5.7
+     - 0
+     - not judged
+     - L 99,293

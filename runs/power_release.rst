@@ -752,3 +752,147 @@ ended with a failure after every check had run. The power table of this run is
 runs/power_release_table.rst; the clock report of the final layout
 (``make clock-report CLOCK_STAGE=final``) gives the insertion delays in the
 integration notes.
+
+Clock pins, scan order and placement repairs
+--------------------------------------------
+
+Release 1.2 at commit 0af29af left one clock pin at 50.5 ps at SS against the
+50 ps on clock nets, the trunk at 95.2% against the 97% aimed at, and the
+placement repairs and the scan order (steps 3c and 3d) untouched. Trials E24 to
+E32 started from the placement database of that release build; E28, E29 and E32
+from the clock-tree database of E27 (E32 from E29's). Flow figures are the final
+stage's; own checks on the final DEF and SPEF at SS unless named.
+
+Each of the slow clock pins lay on a gated tree (below a clock gate, where the
+nets run on single-width wires) at the far end of a net whose load the tree
+builder had left 75 to 90 um from its driver. On the release build the net of
+gate 032353's buffer ``clkbuf_3_1__f__032353_`` (BUFx24 after the final stage's
+upsizing) ran 84 um to the leaf buffer ``clkbuf_leaf_3__032353_`` (50.5 ps) and
+16 and 31 um to its other two loads (30 ps); gate 032377's BUFx24 reached 49.4
+ps at 88 um. Twelve more gated-tree loads lay 72 to 80 um out, at 24 to 49 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Flow setup / hold
+     - Own checks at SS
+     - Result
+   * - E24
+     - a buffer halfway to each gated-tree load over 70 um (19 nets)
+     - +11.2 / +8.4 ps
+     - clock pins 47.6 ps worst; skew 81.1 ps; trunk 95.1%
+     - the far branches, already the latest, gained 25 ps: bank 0's
+       ``drain_data[53]`` at 385.2 ps late against 359.8 ps on the release
+   * - E25
+     - gated-tree buffers over 70 um moved to 60 um from their drivers (22
+       buffers, some in cascade)
+     - +7.4 / +8.6 ps
+     - clock pins 46.4 ps; skew 62.0 ps; trunk 95.3%
+     - a BUFx4 moved 15 um drove its 17 registers 4 ps later
+       (``clkbuf_2_0__f__032361_``, bank 5's drain stage, the latest sinks)
+   * - E26
+     - over 80 um, towards 62 um, no farther than keeps the buffer's own loads
+       within 80 um, grown to BUFx8 (7 buffers)
+     - +10.1 / +8.1 ps
+     - clock pins 46.8 ps; skew 56.8 ps; trunk 95.0% (below)
+     -
+   * - E27
+     - E26 with the scan chains reordered after the tree by leaf net
+     - +12.3 / +10.4 ps
+     - clock pin 50.8 ps on bank 2's ``drain_data[55]``; skew 57.4 ps;
+       trunk 95.1%
+     - the routing stage's setup repair had placed ten drain-data registers of
+       banks 2, 10, 12 and 14 afresh, 48 to 94 um from their leaf buffers
+   * - E28
+     - E27's tree; the routing stage's setup repair moves no cells
+     - route stage +1.8 ps
+     -
+     - the registers moved all the same (16 cells over 5 um)
+   * - E29
+     - E27's tree; the routing stage's setup repair rebuilds no cones of
+       logic
+     - +12.1 / +9.6 ps
+     - clock pins 45.4 ps; skew 58.7 ps (50.0 TT, 45.0 FF); trunk 94.96%
+       (below); SLVT 16.8%; scan flush PASS
+     - no register moved; sign-off slack +10.958 / +5.683 ps, electrical
+       passed
+   * - E30
+     - E29 with the loads of every trunk net under 10 um moved beside their
+       driver (507 buffers)
+     - +13.7 / +10.3 ps
+     - trunk 93.4% of 5,765 um
+     - the short nets kept their pin access off M5 to M7 and lost their
+       runs on it
+   * - E31
+     - E29 with the trunk rule's spacing doubled on M3 and M4 too
+     - +16.2 / +11.1 ps
+     - skew 56.5 ps; trunk 94.8% (74.7 um on M4)
+     -
+   * - E32
+     - E29's tree with the trunk rule off the 92 trunk nets that span under
+       15 um
+     - +8.8 / +9.0 ps
+     - skew 59.4 ps; trunk 94.9%
+     -
+
+Between E27 and E28 four runs of the routing stage's setup repair alone, on
+E27's clock-tree database, found what moved the registers: with the repair's
+cell moves off, with its placing again off, and with copied registers off,
+``g_bank[10]``'s ``drain_data[59]`` still went from (210.4, 27.3) to
+(161.7, 72.4) um; with its rebuilt cones off it stayed, at +2.0 ps against +2.2
+ps. The repair places the cells of a rebuilt cone anew, registers included.
+
+Scan order. The chains are stitched on the placement, by location, before there
+is a clock tree. Trial E27 takes each chain's flops as placed and orders them
+by leaf net (the groups in the order in which the chain first meets them, the
+flops of a group in their placed order), wires each SI to its new
+predecessor's QN, and takes away the 2,138 buffers and inverters that then
+drive nothing. Wedges, ports and lengths stay. Leaf changes along the chains
+went from 14,593 to 2,603; the clock-tree stage's hold repair found 3,604
+failing ends and added 6,775 buffers, against 9,665 and 14,137 in E26; the
+final layout of E29 holds 12,439 hold buffers against 28,096 on release 1.2,
+and 193,769 standard cells against 207,245.
+
+Trunk. Of the 318.2 um off M5 to M7 on E29 (6,313.8 um of trunk, 431 nets),
+236.0 um lie in the 311 trunk nets under 10 um, which run 679.2 um in all: 233
+of them have a single load, 142 a clock gate and 91 a buffer, in a neighbouring
+row, and their wiring is the pin access of two cells. The 100 buffer-fed nets of
+10 um or more hold 62.9 um off in 4,433 um, 0.63 um a net, again at their pins.
+Over E25 to E32 the length off ranged from 300.6 to 318.2 um at some 6,330 um,
+95.3% to 94.8%, with the same trunk before routing: the share sits on the
+requirement's 95% and moves with the routes of the rest. The 97% aimed at would
+need 190 um off or less, under what the short nets alone hold; it needs a tree
+with fewer trunk pins, which was not tried. Moving loads beside their drivers
+(E30) and pricing M3 and M4 up (E31, E32) lowered the share.
+
+Placement repairs (step 3c), probed on the floorplan database of release 1.2
+with the placement stage's own settings:
+
+* P1, global placement and port buffers: 12,109 nets have a driver transition
+  over 80 ps at SS. 9,456 of them (78%) are driven by a x1 cell (2,912 scan
+  flops' QN, 3,449 inverters, 1,781 OAI22, 1,131 NAND2), at a median fanout of 2
+  and half-perimeter of 29 um; a x1 cell at SS with the aging derate does not
+  drive 30 um within 80 ps. ``scan_en`` reaches its 28,310 loads unbuffered.
+* P2, after the design repair: 5,755 failing ends, WNS -678.8 ps, TNS -652 ns;
+  by unit the row buffer 2,218 (worst -216.4 ps), the lanes 1,934 (-500.6), the
+  crossbar 401 (-678.8), the correlator 557 (-432.6), the banks 241 (-176.7),
+  tile ingress 227 (-237.6). Each of the 401 worst paths holds five or more of
+  the design repair's load-slew buffers (median 10, 616 ps), all RVT BUFx2 to
+  BUFx5 at 55 to 73 ps each, strung in series along a wide enable: the worst,
+  ``drain_tready`` into the load enables of the 256 ``drain_tdata`` registers,
+  passes eleven of them, 660 ps.
+* P3, the design repair with a gain-based fanout option: the tool marks the
+  option as without effect; -676.7 ps, 22,442 buffers.
+* P4, the design repair with RVT buffers barred: WNS -472.8 ps, TNS -293 ns,
+  3,621 failing ends.
+* P5, the whole placement stage with only LVT buffers in the design repair:
+  4,471 failing ends at setup repair (6,407 on the release), but setup repair
+  still inserted 40,547 buffers and removed 6,963 (39,568 and 7,398), and the
+  area stayed at 68,432 um2 (68,433). Not adopted.
+
+The repair buffers come from setup repair of wire-bound paths, after the design
+repair, and the design repair's slew chains are only their start. Fanout trees
+for the wide enables in the RTL or in synthesis, which would address the cause,
+were not made in this release.
