@@ -326,19 +326,34 @@ proc scan_chain_flops {block chain} {
   }
 }
 
-# The cell input on the last flop's QN net whose path leads to the scan_out port
-proc scan_out_input {block chain last} {
-  set out_name "scan_out\[$chain\]"
-  foreach iterm [[[$last findITerm QN] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-    set step [scan_successor [[$inst findITerm Y] getNet] $out_name]
-    if {[llength $step] && [lindex $step 0] eq "port"} {
-      return $iterm
+# The sink that feeds the scan_out port alone: the port itself, or the input of the
+# first buffer or inverter of the chain of cells that drives nothing but the port.
+# Moving that sink to another flop's QN leaves every functional load where it was;
+# a repair buffer that also drove logic would have taken that logic along.
+proc scan_out_sink {block chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set sink $port
+  set net [$port getNet]
+  while 1 {
+    set loads [llength [$net getBTerms]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
     }
+    if {$loads != 1 || $driver eq ""} {
+      return $sink
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return $sink
+    }
+    set sink [$inst findITerm A]
+    set net [$sink getNet]
   }
-  error "scan_reorder: chain $chain: no cell on the last flop's output leads to $out_name"
 }
 
 # Take away buffers and inverters that drive nothing, and their nets
@@ -381,8 +396,8 @@ proc scan_sweep_dead {block} {
 # keeps its flops, and so its wedge and its length; its leaf groups follow one another
 # in the order in which the placed chain first meets them, and the flops of a group keep
 # their placed order. Each SI then hangs directly on its new predecessor's QN, the first
-# on the scan_in port's net as before, and the scan_out port's cell on the last flop's
-# QN. Buffers and inverters left driving nothing are taken away.
+# on the scan_in port's net as before, and the sink that feeds the scan_out port alone
+# on the last flop's QN. Buffers and inverters left driving nothing are taken away.
 proc scan_reorder_by_leaf {chains} {
   set block [ord::get_db_block]
   set before 0
@@ -406,7 +421,7 @@ proc scan_reorder_by_leaf {chains} {
     incr after [dict size $groups]
     if {$ordered eq $flops} continue
     set first_net [[[lindex $flops 0] findITerm SI] getNet]
-    set out_input [scan_out_input $block $chain [lindex $flops end]]
+    set out_sink [scan_out_sink $block $chain]
     set net $first_net
     foreach inst $ordered {
       set si [$inst findITerm SI]
@@ -414,8 +429,8 @@ proc scan_reorder_by_leaf {chains} {
       $si connect $net
       set net [[$inst findITerm QN] getNet]
     }
-    $out_input disconnect
-    $out_input connect $net
+    $out_sink disconnect
+    $out_sink connect $net
     if {[scan_chain_flops $block $chain] ne $ordered} {
       error "scan_reorder: chain $chain does not trace in its new order"
     }
