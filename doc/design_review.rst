@@ -211,7 +211,8 @@ findings, made when it was set up.
    * - G5
      - The new enable flops lengthen the scan chains.
      - Low
-     - The chains are stitched after the floorplan and stay balanced by count.
+     - The chains are stitched after the floorplan and stay balanced by count;
+       the order after the clock tree keeps each chain's flops.
      - Scan check of the release run (chain lengths).
    * - G6
      - Read literally, a request gate set a cycle ahead from the lane take is a

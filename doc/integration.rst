@@ -332,7 +332,10 @@ of the chip's supply margin on top of the block's 2%. The release run measured
 Scan
 ----
 
-Every flop is a scan flop, stitched by location into 32 chains. Chains 0 to 30
+Every flop is a scan flop, stitched by location into 32 chains and ordered
+again by leaf net after the clock tree, so that shift neighbours share a leaf
+(2,603 leaf changes along all chains, from 14,593; cts.log of the release
+layout, line ``scan_reorder:``). Chains 0 to 30
 hold the core_clk flops and chain 31 the cfg_clk flops of the register block, so
 no chain crosses a clock domain. Lengths from the stitch of the release layout
 (place.log, lines ``scan_stitch:``), which include the 171 enable flops of the

@@ -656,6 +656,14 @@ the gated branches and cost the trunk four points of its share. They carry
 instead twice the spacing on M3 and M4, which prices those layers up. The nets
 of the gated trees below the gates are not trunk and carry no rule: its wide
 wires crowded M6 in the strip over the bank array and were laid on M4 there.
+Their single-width wires are slow over a long run, so a buffer of a gated tree
+that the tree builder leaves more than 80 um from its driver is pulled towards
+it, to 62 um or as far as keeps its own loads within 80 um, and grows to at
+least BUFx8 for its longer net; a repeater added there instead put a buffer's
+delay on branches that are already the latest. After the tree is built, the
+repairs keep the registers where the tree found them: the routing stage's setup
+repair rebuilds no cones of logic, since it placed the cells of a rebuilt cone
+anew, registers among them.
 
 The insertion delay is kept short because the derates turn every unshared
 picosecond of it into skew, and because a port path is timed from the mean
@@ -720,7 +728,11 @@ declares. The scan ports sit on the notch's south edge within 45 um of the
 inner corner. The core_clk flops are cut into 31 wedges of equal flop count
 around that corner, and each chain runs out through one half of its wedge and
 back through the other, so that no chain crosses the notch and both of its ends
-lie near its ports. ``scan_en`` drives the test enable of every clock gate. In the RTL
+lie near its ports. Once the clock tree is built, each chain is ordered again
+within its own flops by leaf net, the leaf groups in the order in which the
+placed chain first meets them, so that shift neighbours share a leaf and their
+hold paths see no skew; wedges, ports and lengths stay.
+``scan_en`` drives the test enable of every clock gate. In the RTL
 ``scan_out`` is tied low.
 
 Units

@@ -357,5 +357,23 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - +5.7
      - 0
-     - not judged
+     - not judged; netlist not equivalent
+     - L 99,293
+   * - Release run, commit 2e0717d (make signoff, release bars), stopped
+     - power_release.rst
+     - sign-off, equivalence FAILED
+     - +11.0
+     - 0
+     - +5.7
+     - 0
+     - not reached
+     - L 99,293
+   * - Trial E33, the scan order's fix at the scan_out ports, sign-off slack, electrical
+     - power_release.rst
+     - sign-off, some groups
+     - +8.0
+     - 0
+     - +6.6
+     - 0
+     - not judged; EQUIVALENT (own check)
      - L 99,293

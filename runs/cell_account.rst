@@ -349,3 +349,32 @@ clock gates. Hold buffers rose from 14,416 there, and 11,179 in release 1.0, to
 25,381: the input-port and scan-shift paths that bind the release layout's
 timing carry most of them (runs/power_release.rst). The scan order after the
 clock tree, which would let neighbours share a leaf, was not reworked.
+
+After release 1.2
+-----------------
+
+The layout of commit 61f75c2 (the committed views' layout, final DEF md5
+b0829eac, trial E33), by ``make cell-account`` on the clean build of that
+commit, from the same netlist::
+
+   kind               floorplan       place         cts       route         eco       final
+   logic                  89233       87470       85941       85805       85805       85805
+   ties                       1          22          22          22          22          22
+   registers              28310       28310       28310       28310       28310       28310
+   clock gates              186         186         186         186         186         186
+   memories                  48          48          48          48          48          48
+   clock buffers              0           0        2066        2066        2066        2066
+   hold buffers               0          16        7021       11803       11803       11794
+   port buffers               0         808         808         808         808         808
+   repair buffers             0       54970       61419       64543       64556       64562
+   repair logic               0        1034        2140        2130        2130        2130
+   taps                   14825       14825       14825       14825       14825       14825
+   fill and decap             0           0           0      142082      142079      142049
+   total                 132603      187689      202786      352628      352638      352605
+
+Against release 1.2, the clock-tree stage ends with 7,021 hold buffers instead
+of 14,527 and the final layout with 11,794 instead of 25,381: once the tree is
+built the scan chains are ordered by leaf net, so that most shift neighbours
+share a leaf (2,603 leaf changes along the chains, from 14,593). The order's
+clean-up takes 2,138 buffers and inverters that drove only SI pins out of the
+logic at the clock-tree stage. Repair buffers rose from 57,368 to 64,562.

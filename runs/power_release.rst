@@ -817,7 +817,7 @@ ps at 88 um. Twelve more gated-tree loads lay 72 to 80 um out, at 24 to 49 ps.
      - clock pins 45.4 ps; skew 58.7 ps (50.0 TT, 45.0 FF); trunk 94.96%
        (below); SLVT 16.8%; scan flush PASS
      - no register moved; sign-off slack +10.958 / +5.683 ps, electrical
-       passed
+       passed; its netlist is not equivalent to the RTL (below)
    * - E30
      - E29 with the loads of every trunk net under 10 um moved beside their
        driver (507 buffers)
@@ -836,6 +836,12 @@ ps at 88 um. Twelve more gated-tree loads lay 72 to 80 um out, at 24 to 49 ps.
      - +8.8 / +9.0 ps
      - skew 59.4 ps; trunk 94.9%
      -
+   * - E33
+     - E29 with the scan order's fix at the scan_out ports (below)
+     - +4.2 / +10.0 ps
+     - clock pins 45.7 ps; skew 58.9 ps (50.4 TT, 45.2 FF); trunk 95.1%;
+       SLVT 17.2% of 195,683; scan flush PASS
+     - equivalence of the ECO and final netlists EQUIVALENT
 
 Between E27 and E28 four runs of the routing stage's setup repair alone, on
 E27's clock-tree database, found what moved the registers: with the repair's
@@ -852,7 +858,8 @@ predecessor's QN, and takes away the 2,138 buffers and inverters that then
 drive nothing. Wedges, ports and lengths stay. Leaf changes along the chains
 went from 14,593 to 2,603; the clock-tree stage's hold repair found 3,604
 failing ends and added 6,775 buffers, against 9,665 and 14,137 in E26; the
-final layout of E29 holds 12,439 hold buffers against 28,096 on release 1.2,
+final layout of E29 holds 12,439 cells named as hold buffers against 28,096 on
+release 1.2 (by kind, the cell account counts 25,381 on release 1.2),
 and 193,769 standard cells against 207,245.
 
 Trunk. Of the 318.2 um off M5 to M7 on E29 (6,313.8 um of trunk, 431 nets),
@@ -896,3 +903,34 @@ The repair buffers come from setup repair of wire-bound paths, after the design
 repair, and the design repair's slew chains are only their start. Fanout trees
 for the wide enables in the RTL or in synthesis, which would address the cause,
 were not made in this release.
+
+A release run of E29's flow, and the scan order's fault
+-------------------------------------------------------
+
+E29's flow was committed (742ec26), its views rebuilt on a clean clone (2e0717d;
+final DEF md5 cca418bf, equal to E29's; LEF unchanged), and ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8 HANDOFF_THREADS=8`` started on a
+clean clone of 2e0717d with an empty build folder. Its sign-off run FAILED on
+equivalence: with ``scan_en`` at 0, 132 of 28,346 registers' next states (lane
+0's ``a1``, ``a2``, ``ba2`` among them) and the output ``axil_rdata[30]``
+differed from the synthesized netlist; power and ir could not run, since the
+workload on the final netlist hung (watchdog at cycle 1,600,001). Slack,
+electrical, lvs, macros and the groups before them had passed. The run was
+stopped there, and a dry run of the CI's test command on the same commit failed
+on the equivalence of the ECO netlist (INCONCLUSIVE, no relation found between
+the registers). The own checks run on E29 (skew, trunk, SLVT and scan flush)
+cannot see such a fault, and its equivalence had not been run: only equivalence
+sees it.
+
+The reorder had moved the input of the cell on the old last flop's QN net that
+led to the scan_out port. That cell can be a repair buffer that also drives
+logic, and the logic then came along to the new last flop. Since commit 61f75c2
+the port is fed again through the sink that serves it alone: the port itself,
+or the head of the chain of buffers and inverters that drives nothing but the
+port. Trial E33 is E29 with that fix; the project's equivalence check (``make
+equiv-layout``) found its ECO and its final netlists EQUIVALENT, and its scan
+flush passed. It holds 11,794 hold buffers and 195,683 standard cells (25,381
+and 207,245 on release 1.2, runs/cell_account.rst). ``signoff run --only slack,electrical`` on it
+passed both: setup +8.002 ps, hold +6.575 ps. ``make gds`` and ``make handoff``
+on a clean clone of 61f75c2 rebuilt its final DEF byte for byte (md5 b0829eac),
+and the views of commit 45ce2d8 are that build's.
