@@ -1,7 +1,7 @@
 name,figure,value
 tigress_ste,bench_lanes,4
 tigress_ste,bench_tile_cycles,1.11771e+06
-tigress_ste,cell_area_um2,26830.3
+tigress_ste,cell_area_um2,25997.8
 tigress_ste,core_area_um2,120283
 tigress_ste,die_area_um2,121049
 tigress_ste,excepted_endpoints,0
