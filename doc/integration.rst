@@ -14,6 +14,13 @@ the release notes; the outline, the pins and their order are unchanged since
 release 1.0. "The flow run" is the layout flow of release 1.0 (commit 4287153),
 whose outline, pins and supply straps every later layout keeps.
 
+The views in the repository are of a newer layout of the same netlist, outline
+and pins (commit 61f75c2, views of commit 45ce2d8), which is not released: its
+scan chains are ordered by leaf net and its gated trees' far buffers pulled
+towards their drivers (the release notes, section After release 1.2). The
+figures below are the release run's unless they name that layout. For a
+signed-off hand-off, take the views of commit 0af29af.
+
 Outline and placement
 ---------------------
 
@@ -334,8 +341,9 @@ Scan
 
 Every flop is a scan flop, stitched by location into 32 chains and ordered
 again by leaf net after the clock tree, so that shift neighbours share a leaf
-(2,603 leaf changes along all chains, from 14,593; cts.log of the release
-layout, line ``scan_reorder:``). Chains 0 to 30
+(2,603 leaf changes along all chains, from 14,593; cts.log of the layout of
+commit 61f75c2, whose views are committed, line ``scan_reorder:``; release
+1.2's layout keeps the stitch by location). Chains 0 to 30
 hold the core_clk flops and chain 31 the cfg_clk flops of the register block, so
 no chain crosses a clock domain. Lengths from the stitch of the release layout
 (place.log, lines ``scan_stitch:``), which include the 171 enable flops of the

@@ -1,6 +1,64 @@
 Releases
 ========
 
+After release 1.2 (not released)
+--------------------------------
+
+The flow on the main line builds a newer layout of the same netlist, outline,
+pins and pin order, which is not released. Its views are committed (commit
+45ce2d8; final DEF md5 b0829eac, equal to trial E33's); release 1.2's own views
+are those of commit 0af29af.
+
+* The clock-tree stage pulls each buffer of a gated tree that lies more than 80
+  um from its driver towards it, to 62 um or as far as keeps its own loads
+  within 80 um, and grows it to at least BUFx8. The clock pin that release 1.2
+  left at 50.5 ps at SS is gone: the worst clock pin reads 45.7 ps at SS.
+* Once the tree is built, each scan chain is ordered by leaf net within its own
+  flops, so that shift neighbours share a leaf. Leaf changes along the chains
+  fall from 14,593 to 2,603, and the layout holds 11,794 hold buffers against
+  25,381 by the cell account (195,683 standard cells against 207,245).
+* The routing stage's setup repair rebuilds no cones of logic: it placed the
+  cells of a rebuilt cone afresh, registers among them, up to 94 um from their
+  leaf buffers.
+
+Figures of that layout (runs/power_release.rst, section Clock pins, scan order
+and placement repairs): sign-off slack +8.0 ps setup at SS and +6.6 ps hold at
+FF, electrical passed; equivalence of the ECO and final netlists EQUIVALENT
+(own check); skew 58.9 ps at SS, 50.4 at TT, 45.2 at FF; trunk 95.1% on M5 to
+M7; SLVT 17.2%; scan flush passed. A whole sign-off run with the release bars on
+the clean build of commit 45ce2d8 (``signoff run --release -j 8``, 06:21 to
+07:18) passed 28 groups, among them equivalence, gate-level simulation, power
+(254.5 mW in the workload, 67.4 mW in standard cells), ir, drc, lvs, clocks,
+mutants and the goals, and FAILED only the record: the cell area, 25,998 um2,
+lay 3.1% under the 26,830 um2 recorded for release 1.2's layout, outside the 2%
+that the record allows. ``signoff run --only placement --record`` renewed that
+figure (commit 90ca00b). A release run of a commit that holds the new record has
+not been made, so this layout is not signed off.
+
+A release run of commit 2e0717d, the first state of this flow, FAILED on
+equivalence (132 registers and ``axil_rdata[30]`` differed from the
+synthesized netlist, and the workload hung on the final netlist): the scan
+reorder had moved the input of a repair buffer that also drove logic onto
+another flop. Commit 61f75c2 feeds the scan_out ports through the sink that
+serves them alone.
+
+Open on this layout:
+
+* The trunk's share sits at the specification's 95% (95.1% here, 94.8% to
+  95.3% over trials E25 to E33, E30 aside, with the same trunk before
+  routing): 236 um of
+  the 318 um off M5 to M7 lie in 311 trunk nets under 10 um whose wiring is the
+  pin access of two neighbouring cells. The 97% that release 1.2 aimed at is
+  not met; it needs a tree with fewer trunk pins. Three attempts (loads moved
+  beside their drivers, M3 and M4 priced up, the trunk rule off short nets)
+  lowered the share.
+* The placement repairs were probed, not reworked: the repair buffers come from
+  setup repair of wire-bound paths after the design repair, whose slew chains
+  of RVT buffers along wide enables (``drain_tready`` into 256 load enables,
+  eleven buffers, 660 ps) start them. Fanout trees for the wide enables in the
+  RTL or in synthesis were not made.
+* Skew at SS, 58.9 ps, is within 1.1 ps of the 60 ps limit.
+
 Release 1.2
 -----------
 
