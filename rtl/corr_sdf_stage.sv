@@ -18,6 +18,7 @@ module corr_sdf_stage #(
 
   logic signed [15:0] delay_re [DEPTH];
   logic signed [15:0] delay_im [DEPTH];
+  logic               delay_forward [DEPTH];
   logic signed [15:0] head_re;
   logic signed [15:0] head_im;
   logic               second_half;
@@ -87,7 +88,10 @@ module corr_sdf_stage #(
   end
 
   // Feed the delay line
+  // The forward flag travels with its samples, because the head output in the
+  // first half of a block belongs to the block before.
   always_ff @(posedge clk) begin
+    delay_forward[0] <= in_forward;
     if (second_half) begin
       delay_re[0] <= diff_out_re;
       delay_im[0] <= diff_out_im;
@@ -101,6 +105,7 @@ module corr_sdf_stage #(
     always_ff @(posedge clk) begin
       delay_re[tap] <= delay_re[tap-1];
       delay_im[tap] <= delay_im[tap-1];
+      delay_forward[tap] <= delay_forward[tap-1];
     end
   end
 
@@ -109,12 +114,13 @@ module corr_sdf_stage #(
     if (second_half) begin
       out_re <= sum_out_re;
       out_im <= sum_out_im;
+      out_forward <= in_forward;
     end else begin
       out_re <= head_re;
       out_im <= head_im;
+      out_forward <= delay_forward[DEPTH-1];
     end
     out_index <= in_index - 6'(DEPTH);
-    out_forward <= in_forward;
   end
 
 endmodule

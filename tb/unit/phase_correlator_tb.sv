@@ -2,7 +2,7 @@
 module phase_correlator_tb;
 
   localparam int MAX_PAIRS = 16;
-  localparam int TIMEOUT_CYCLES = 400000;
+  localparam int TIMEOUT_CYCLES_PER_PAIR = 80000;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -22,6 +22,9 @@ module phase_correlator_tb;
   logic [39:0]  expected [MAX_PAIRS];
   logic [31:0]  pair_count [1];
   int           pairs;
+  string        pairs_file = "tests/cases/corr_pairs.hex";
+  string        expect_file = "tests/cases/corr_expect.hex";
+  string        count_file = "tests/cases/corr_count.hex";
   int           cycle = 0;
   int           sent = 0;
   int           received = 0;
@@ -51,16 +54,33 @@ module phase_correlator_tb;
 
   always #1 clk = ~clk;
 
-  // Load the vectors
+  // Stop on a missing vector file, since $readmemh only warns about one
+  function automatic void require_file(string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0) begin
+      $fatal(1, "phase_correlator_tb: cannot open %s", name);
+    end
+    $fclose(handle);
+  endfunction
+
+  // Load the vectors, the released set unless plusargs name others
   initial begin
-    $readmemh("tests/cases/corr_pairs.hex", beats);
-    $readmemh("tests/cases/corr_expect.hex", expected);
-    $readmemh("tests/cases/corr_count.hex", pair_count);
+    void'($value$plusargs("pairs=%s", pairs_file));
+    void'($value$plusargs("expect=%s", expect_file));
+    void'($value$plusargs("count=%s", count_file));
+    require_file(pairs_file);
+    require_file(expect_file);
+    require_file(count_file);
+    pair_count[0] = '0;
+    $readmemh(pairs_file, beats);
+    $readmemh(expect_file, expected);
+    $readmemh(count_file, pair_count);
     pairs = int'(pair_count[0]);
     if (pairs < 1 || pairs > MAX_PAIRS) begin
-      $fatal(1, "phase_correlator_tb: bad pair count %0d", pairs);
+      $fatal(1, "phase_correlator_tb: bad pair count %0d in %s", pairs, count_file);
     end
-    $display("phase_correlator_tb: %0d pairs", pairs);
+    $display("phase_correlator_tb: %0d pairs from %s", pairs, pairs_file);
   end
 
   // Hold reset, then release the clock-gate force a cycle later
@@ -123,7 +143,7 @@ module phase_correlator_tb;
         $fatal(1, "phase_correlator_tb: FAIL");
       end
     end
-    if (cycle > TIMEOUT_CYCLES) begin
+    if (cycle > TIMEOUT_CYCLES_PER_PAIR * pairs) begin
       $fatal(1, "phase_correlator_tb: FAIL, timeout with %0d of %0d records", received, pairs);
     end
   end
