@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $repo_dir scripts lumped_slew.tcl]
 source [file join $repo_dir scripts hold_trade.tcl]
+source [file join $repo_dir scripts register_ends.tcl]
 set_thread_count $route_threads
 
 # Data pins over this slew (ps) under the lumped reading of long wires get a repeater, and
@@ -185,6 +186,10 @@ pnr_repair_routed 2 $eco_setup_margin $eco_hold_margin $eco_slew_margin $extract
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 sta::set_crpr_enabled 1
+
+# Free the inner ends by name. Reading the constraints again removes no exception,
+# and an unset with -setup or -hold alone leaves one set for both in force.
+unset_path_exceptions -to $inner_ends
 read_constraints
 unset_path_exceptions -setup -to $scan_inputs
 unset_path_exceptions -hold -to $scan_inputs
@@ -239,6 +244,7 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $layout_dir final.spef]
 read_spef [file join $layout_dir final.spef]
 report_timing_summary
+check_register_ends 1000
 report_clock_skew -setup
 report_clock_skew -hold
 pnr_report_power ss
