@@ -24,14 +24,18 @@ unit-front: lint-front
 	@echo "unit-front: PASS"
 
 # Lint the units with the clock-gate cell model
+# The assertion flops start from an initial value on purpose, so that a random
+# start state cannot hide the first reset from the checks.
+LINT_FRONT := verilator --lint-only -Wall -Wno-PROCASSINIT
+
 lint-front:
 	mkdir -p $(UNIT_FRONT_DIR)
-	verilator --lint-only -Wall --top-module tile_ingress rtl/tile_ingress.sv
+	$(LINT_FRONT) --top-module tile_ingress rtl/tile_ingress.sv
 	@for lanes in 8 4; do \
-	  verilator --lint-only -Wall -GLANES=$$lanes --top-module tile_row_buffer rtl/tile_row_buffer.sv \
+	  $(LINT_FRONT) -GLANES=$$lanes --top-module tile_row_buffer rtl/tile_row_buffer.sv \
 	    rtl/sram_256x128.sv models/fakeram_256x128.sv $(UNIT_FRONT_CELLS) || exit 1; \
 	done
 	@for index in 0 1; do \
-	  verilator --lint-only -Wall -GINDEX=$$index --top-module blend_lane rtl/blend_lane.sv $(UNIT_FRONT_CELLS) || exit 1; \
+	  $(LINT_FRONT) -GINDEX=$$index --top-module blend_lane rtl/blend_lane.sv $(UNIT_FRONT_CELLS) || exit 1; \
 	done
 	@echo "lint-front: clean"
