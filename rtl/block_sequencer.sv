@@ -49,6 +49,8 @@ module block_sequencer (
   input  logic [1:0]  sat_clear_toggle,
   output logic        sum_sat,
   output logic        weight_sat,
+  output logic        sum_sat_event,
+  output logic        weight_sat_event,
 
   // Events and status
   output logic [15:0] tile_count,
@@ -90,6 +92,8 @@ module block_sequencer (
   // Saturation flags
   logic [1:0]  clear_seen;
   logic [1:0]  sat_clear;
+  logic [1:0]  sat_pulse;
+  logic [1:0]  sat_pulse_last;
 
   // Register the leaf reset
   always_ff @(posedge clk) begin
@@ -272,21 +276,30 @@ module block_sequencer (
 
   assign blend_busy = tile_active;
 
-  // Clear a flag in the cycle after its toggle is seen, unless an event sets it
-  // These flops stay on the free-running clock, so a clear request is seen
-  // between tiles as well.
+  // Clear a flag in the cycle after its toggle changes, unless an event sets it
+  // A saturation captured at the edge that changed the toggle is newer than the
+  // clear request, so it keeps the flag set. These flops stay on the
+  // free-running clock, so a clear request is seen between tiles as well.
   assign sat_clear = sat_clear_toggle ^ clear_seen;
 
   always_ff @(posedge clk) begin
     if (!leaf_rst_n) begin
       clear_seen <= '0;
+      sat_pulse <= '0;
+      sat_pulse_last <= '0;
       sum_sat <= 1'b0;
       weight_sat <= 1'b0;
     end else begin
       clear_seen <= sat_clear_toggle;
-      sum_sat <= (|sum_sat_evt) | (sum_sat & ~sat_clear[0]);
-      weight_sat <= (|weight_sat_evt) | (weight_sat & ~sat_clear[1]);
+      sat_pulse <= {|weight_sat_evt, |sum_sat_evt};
+      sat_pulse_last <= sat_pulse;
+      sum_sat <= (|sum_sat_evt) | (sum_sat & ~(sat_clear[0] & ~sat_pulse[0]));
+      weight_sat <= (|weight_sat_evt) | (weight_sat & ~(sat_clear[1] & ~sat_pulse[1]));
     end
   end
+
+  // Hold each saturation for two cycles, so exactly one cfg_clk edge samples it
+  assign sum_sat_event = sat_pulse[0] | sat_pulse_last[0];
+  assign weight_sat_event = sat_pulse[1] | sat_pulse_last[1];
 
 endmodule

@@ -40,6 +40,8 @@ module cfg_regs #(
   input  logic [15:0] place_count,
   input  logic        sum_sat,
   input  logic        weight_sat,
+  input  logic        sum_sat_event,
+  input  logic        weight_sat_event,
   input  logic        blend_busy,
   input  logic        patch_free,
   output logic [1:0]  sat_clear_toggle
@@ -92,8 +94,6 @@ module cfg_regs #(
   logic [3:0]  events;
   logic [15:0] tile_seen;
   logic [15:0] place_seen;
-  logic        sum_sat_seen;
-  logic        weight_sat_seen;
 
   // Register the leaf reset
   always_ff @(posedge clk) begin
@@ -193,26 +193,22 @@ module cfg_regs #(
   end
 
   // Detect the engine's events
-  // The counters and flags are core_clk flops sampled here on the aligned
-  // edges as timed paths. A counter step is seen however short, and a flag is
-  // seen because the engine clears it an even number of core cycles after the
-  // toggle, that is on an edge this clock samples.
+  // The counters and events are core_clk flops sampled here on the aligned
+  // edges as timed paths. A counter step is seen however short, and the
+  // engine holds a saturation event for two core_clk cycles, which exactly one
+  // edge of this clock samples.
   assign events[0] = tile_count != tile_seen;
   assign events[1] = place_count != place_seen;
-  assign events[2] = sum_sat & ~sum_sat_seen;
-  assign events[3] = weight_sat & ~weight_sat_seen;
+  assign events[2] = sum_sat_event;
+  assign events[3] = weight_sat_event;
 
   always_ff @(posedge clk) begin
     if (!rst_leaf_n) begin
       tile_seen <= 16'd0;
       place_seen <= 16'd0;
-      sum_sat_seen <= 1'b0;
-      weight_sat_seen <= 1'b0;
     end else begin
       tile_seen <= tile_count;
       place_seen <= place_count;
-      sum_sat_seen <= sum_sat;
-      weight_sat_seen <= weight_sat;
     end
   end
 

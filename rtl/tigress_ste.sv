@@ -170,6 +170,8 @@ module tigress_ste #(
   logic [15:0]  place_count;
   logic         sum_sat;
   logic         weight_sat;
+  logic         sum_sat_event;
+  logic         weight_sat_event;
   logic         blend_busy;
   logic         patch_free;
   logic [1:0]   sat_clear_toggle;
@@ -401,6 +403,8 @@ module tigress_ste #(
     .sat_clear_toggle (sat_clear_toggle),
     .sum_sat          (sum_sat),
     .weight_sat       (weight_sat),
+    .sum_sat_event    (sum_sat_event),
+    .weight_sat_event (weight_sat_event),
     .tile_count       (tile_count),
     .blend_busy       (blend_busy)
   );
@@ -491,6 +495,8 @@ module tigress_ste #(
     .place_count      (place_count),
     .sum_sat          (sum_sat),
     .weight_sat       (weight_sat),
+    .sum_sat_event    (sum_sat_event),
+    .weight_sat_event (weight_sat_event),
     .blend_busy       (blend_busy),
     .patch_free       (patch_free),
     .sat_clear_toggle (sat_clear_toggle)

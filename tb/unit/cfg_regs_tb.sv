@@ -34,6 +34,8 @@ module cfg_regs_tb;
   logic [15:0] place_count = '0;
   logic        sum_sat = 1'b0;
   logic        weight_sat = 1'b0;
+  logic        sum_sat_event = 1'b0;
+  logic        weight_sat_event = 1'b0;
   logic        blend_busy = 1'b0;
   logic        patch_free = 1'b1;
   logic [1:0]  sat_clear_toggle;
@@ -75,6 +77,8 @@ module cfg_regs_tb;
     .place_count      (place_count),
     .sum_sat          (sum_sat),
     .weight_sat       (weight_sat),
+    .sum_sat_event    (sum_sat_event),
+    .weight_sat_event (weight_sat_event),
     .blend_busy       (blend_busy),
     .patch_free       (patch_free),
     .sat_clear_toggle (sat_clear_toggle)
@@ -226,17 +230,23 @@ module cfg_regs_tb;
     write_reg(12'h008, 32'h2, 4'h1);
     expect_reg("IRQ_STATUS placement cleared", 12'h008, 32'h0);
 
-    // Saturation flag rise and its clear toggle
+    // Saturation event and its clear toggle
     toggle_before = sat_clear_toggle;
     sum_sat = 1'b1;
-    repeat (2) @(negedge clk);
+    sum_sat_event = 1'b1;
+    @(negedge clk);
+    sum_sat_event = 1'b0;
+    @(negedge clk);
     expect_reg("IRQ_STATUS sum_sat", 12'h008, 32'h4);
     expect_reg("STATUS sum_sat", 12'h004, 32'h6);
     write_reg(12'h008, 32'h4, 4'h1);
     check("sum clear toggle", {30'd0, sat_clear_toggle}, {30'd0, toggle_before ^ 2'b01});
     sum_sat = 1'b0;
     weight_sat = 1'b1;
-    repeat (2) @(negedge clk);
+    weight_sat_event = 1'b1;
+    @(negedge clk);
+    weight_sat_event = 1'b0;
+    @(negedge clk);
     expect_reg("IRQ_STATUS weight_sat", 12'h008, 32'h8);
     write_reg(12'h008, 32'h8, 4'h1);
     check("weight clear toggle", {30'd0, sat_clear_toggle}, {30'd0, toggle_before ^ 2'b11});
