@@ -60,7 +60,8 @@ module tile_row_buffer #(
   logic [1:0]   queue_rptr;
   logic [2:0]   queue_count;
   logic         queue_push;
-  logic [127:0] queue_push_data;
+  logic [1:0]   queue_push_count;
+  logic [1:0]   bypass_wptr;
   logic [127:0] head_data;
   logic         head_valid;
   logic [7:0]   fifo_wptr;
@@ -176,8 +177,10 @@ module tile_row_buffer #(
 
   // Decide where an incoming beat goes
   // A beat bypasses the memory only while the memory holds nothing, so beats
-  // stay in stream order. A memory read has priority over a memory write.
-  assign bypass_ok = (fifo_count == 9'd0) & ~fifo_pending & (queue_count != 3'(QUEUE_DEPTH));
+  // stay in stream order. It may follow the memory's last read data into the
+  // queue in the same cycle, or the single port would halve the rate after a
+  // stall. A memory read has priority over a memory write.
+  assign bypass_ok = (fifo_count == 9'd0) & ((queue_count + {2'b00, fifo_pending}) < 3'(QUEUE_DEPTH));
   assign fifo_read = (fifo_count != 9'd0) & ((queue_count + {2'b00, fifo_pending}) < 3'(QUEUE_DEPTH));
   assign write_ok = ~fifo_read & (fifo_count != 9'(FIFO_DEPTH));
   assign win_ready = tile_active & ~in_done & (bypass_ok | write_ok);
@@ -243,15 +246,21 @@ module tile_row_buffer #(
   end
 
   // Fill the output queue
-  // Memory read data lands in the queue in the cycle after the read.
+  // Memory read data lands in the queue in the cycle after the read, and a
+  // bypassing beat in the same cycle takes the entry behind it.
   assign queue_push = (accept & bypass_ok) | fifo_pending;
-  assign queue_push_data = fifo_pending ? fifo_read_data : win_data;
+  assign queue_push_count = {1'b0, accept & bypass_ok} + {1'b0, fifo_pending};
+  assign bypass_wptr = queue_wptr + {1'b0, fifo_pending};
   assign head_valid = (queue_count != 3'd0);
   assign head_data = queue_data[queue_rptr];
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_wptr] <= queue_push_data;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (fifo_pending && queue_wptr == 2'(entry)) begin
+        queue_data[entry] <= fifo_read_data;
+      end else if (accept && bypass_ok && bypass_wptr == 2'(entry)) begin
+        queue_data[entry] <= win_data;
+      end
     end
   end
 
@@ -261,13 +270,11 @@ module tile_row_buffer #(
       queue_rptr <= 2'd0;
       queue_count <= 3'd0;
     end else begin
-      if (queue_push) begin
-        queue_wptr <= queue_wptr + 2'd1;
-      end
+      queue_wptr <= queue_wptr + queue_push_count;
       if (enter) begin
         queue_rptr <= queue_rptr + 2'd1;
       end
-      queue_count <= queue_count + {2'b00, queue_push} - {2'b00, enter};
+      queue_count <= queue_count + {1'b0, queue_push_count} - {2'b00, enter};
     end
   end
 

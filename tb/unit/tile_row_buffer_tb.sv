@@ -51,6 +51,10 @@ module tile_row_buffer_tb;
   logic [14:0]         lr_tag [LANES];
 
   // Tile settings of the test
+  // A random tile has gaps on the streams and random lane stalls. The other
+  // kinds run every port at full rate, with the lane stalls of their plan.
+  typedef enum {RANDOM, SINGLE_STALLS, STALL_BURSTS, LONG_STALLS} traffic_t;
+
   typedef struct {
     int nbx;
     int nby;
@@ -59,9 +63,10 @@ module tile_row_buffer_tb;
     int fx;
     int fy;
     int gain;
+    traffic_t traffic;
   } tile_t;
 
-  tile_t               tiles [2];
+  tile_t               tiles [5];
   int                  current = 0;
 
   // Stream contents
@@ -75,6 +80,25 @@ module tile_row_buffer_tb;
   int                  checked_neighbors = 0;
   int                  stall_left = 0;
   int                  max_fifo = 0;
+
+  // Window timing of a full-rate tile
+  // Once the output queue is full, each lane stall cycle leaves a beat in the
+  // window FIFO, and reading it back through the single port costs the stream
+  // one cycle. A block may take two cycles more than that to allow for the skew
+  // between a stall at the lanes and its lost cycle at the input. A halved rate
+  // passes the bound in its first block.
+  localparam int RATE_SLACK = 2;
+
+  int                  cycle = 0;
+  int                  window_beats = 0;
+  int                  tile_first = 0;
+  int                  block_start = 0;
+  int                  block_stalls = 0;
+  int                  tile_stalls = 0;
+  int                  blocks_timed = 0;
+  int                  slowest_excess = 0;
+  int                  stream_gaps = 0;
+  int                  planned_left = 0;
 
   always #5 clk = ~clk;
 
@@ -209,13 +233,30 @@ module tile_row_buffer_tb;
     return {tile_last, block_last, 3'(block), 10'(beat)};
   endfunction
 
+  // Lane stall that starts after a window beat is taken at full rate, in cycles
+  // Every stall lies well inside a block, so its lost cycles fall in that block.
+  // The output queue absorbs the first few stall cycles of a tile.
+  function automatic int planned_stall(traffic_t traffic, int block, int beat);
+    case (traffic)
+      SINGLE_STALLS: return (block >= 1 && block <= 8 && beat == 200) ? 1 : 0;
+      STALL_BURSTS: begin
+        if (block == 2 && beat >= 100 && beat <= 114 && beat % 2 == 0) begin
+          return 1;
+        end
+        return (block == 6 && beat inside {200, 203, 206, 209}) ? 1 : 0;
+      end
+      LONG_STALLS: return (block == 2 && beat == 250) ? 6 : (block == 7 && beat == 100) ? 3 : 0;
+      default: return 0;
+    endcase
+  endfunction
+
   // Build the tile stream with patch beats mixed in
   task automatic build_stream(int tile);
     logic [127:0] data;
     logic [127:0] patch;
     for (int n = 0; n < tiles[tile].nbx * tiles[tile].nby; n++) begin
       for (int j = 0; j < 512; j++) begin
-        if ($urandom_range(0, 63) == 0) begin
+        if (tiles[tile].traffic == RANDOM && $urandom_range(0, 63) == 0) begin
           patch = {$urandom, $urandom, $urandom, $urandom};
           patches.push_back({(patches.size() % 1024 == 1023), patch});
           stream.push_back({1'b1, (patches.size() % 1024 == 0), patch});
@@ -235,7 +276,7 @@ module tile_row_buffer_tb;
       if (tile_tvalid) begin
         stream_index++;
       end
-      if (stream_index < stream.size() && $urandom_range(0, 9) != 0) begin
+      if (stream_index < stream.size() && (tiles[current].traffic != RANDOM || $urandom_range(0, 9) != 0)) begin
         tile_tvalid <= 1'b1;
         {tile_tdest, tile_tlast, tile_tdata} <= stream[stream_index];
       end else begin
@@ -259,8 +300,21 @@ module tile_row_buffer_tb;
   end
 
   // Stall the lanes, now and then for long enough to fill the window FIFO
+  // A full-rate tile stalls them only where its plan says.
   always @(posedge clk) begin
-    if (stall_left > 0) begin
+    int planned;
+    planned = planned_stall(tiles[current].traffic, window_beats / 512, window_beats % 512);
+    if (tiles[current].traffic != RANDOM) begin
+      if (planned_left > 0) begin
+        planned_left <= planned_left - 1;
+        lane_advance <= 1'b0;
+      end else if (tile_active && win_valid && win_ready && planned > 0) begin
+        planned_left <= planned - 1;
+        lane_advance <= 1'b0;
+      end else begin
+        lane_advance <= 1'b1;
+      end
+    end else if (stall_left > 0) begin
       stall_left <= stall_left - 1;
       lane_advance <= 1'b0;
     end else if ($urandom_range(0, 2999) == 0) begin
@@ -271,6 +325,62 @@ module tile_row_buffer_tb;
     end
     if (int'(u_row_buffer.fifo_count) > max_fifo) begin
       max_fifo = int'(u_row_buffer.fifo_count);
+    end
+  end
+
+  // Time every window of a full-rate tile at the row buffer's input
+  always @(posedge clk) begin
+    int beat;
+    int span;
+    int bound;
+    int total;
+    cycle++;
+    total = 512 * tiles[current].nbx * tiles[current].nby;
+
+    // Clear the counts between tiles
+    if (!tile_active) begin
+      window_beats <= 0;
+      tile_first = 0;
+      block_start = 0;
+      block_stalls = 0;
+      tile_stalls = 0;
+      blocks_timed = 0;
+      slowest_excess = 0;
+      stream_gaps = 0;
+    end else if (tiles[current].traffic != RANDOM && window_beats < total) begin
+      beat = window_beats % 512;
+      if (!lane_advance) begin
+        block_stalls++;
+        tile_stalls++;
+      end
+      if (window_beats > 0 && !win_valid) begin
+        stream_gaps++;
+      end
+      if (win_valid && win_ready) begin
+        window_beats <= window_beats + 1;
+        if (window_beats == 0) begin
+          tile_first = cycle;
+          block_start = cycle;
+        end
+        if (beat == 511) begin
+          span = cycle - block_start + 1;
+          bound = BEATS_PER_BLOCK + block_stalls + RATE_SLACK;
+          if (span - BEATS_PER_BLOCK - block_stalls > slowest_excess) begin
+            slowest_excess = span - BEATS_PER_BLOCK - block_stalls;
+          end
+          if (span > bound) begin
+            $display("ERROR: full-rate block %0d: 512 window beats took %0d cycles, bound %0d (%0d + %0d stall cycles + %0d)",
+                     blocks_timed, span, bound, BEATS_PER_BLOCK, block_stalls, RATE_SLACK);
+            errors++;
+          end else begin
+            $display("tile_row_buffer_tb: full-rate block %0d: 512 window beats in %0d cycles, %0d stall cycles, bound %0d",
+                     blocks_timed, span, block_stalls, bound);
+          end
+          blocks_timed++;
+          block_start = cycle + 1;
+          block_stalls = 0;
+        end
+      end
     end
   end
 
@@ -360,12 +470,52 @@ module tile_row_buffer_tb;
     end
   end
 
-  // Run two tiles back to back
+  // Judge a full-rate tile as a whole
+  // The stall count must match the plan, or the blocks were not timed as meant.
+  task automatic check_full_rate(int t);
+    int blocks;
+    int planned;
+    int span;
+    int bound;
+    blocks = tiles[t].nbx * tiles[t].nby;
+    planned = 0;
+    for (int block = 0; block < blocks; block++) begin
+      for (int beat = 0; beat < 512; beat++) begin
+        planned += planned_stall(tiles[t].traffic, block, beat);
+      end
+    end
+    span = block_start - tile_first;
+    bound = blocks * BEATS_PER_BLOCK + tile_stalls + RATE_SLACK;
+    $display("tile_row_buffer_tb: full-rate tile %0d: %0d blocks in %0d cycles, %0d stall cycles, bound %0d, worst block %0d cycles over its stalls",
+             t, blocks_timed, span, tile_stalls, bound, slowest_excess);
+    if (blocks_timed != blocks) begin
+      $display("ERROR: full-rate tile %0d: %0d of %0d blocks timed", t, blocks_timed, blocks);
+      errors++;
+    end
+    if (tile_stalls != planned) begin
+      $display("ERROR: full-rate tile %0d: %0d lane stall cycles, %0d planned", t, tile_stalls, planned);
+      errors++;
+    end
+    if (span > bound) begin
+      $display("ERROR: full-rate tile %0d: window beats took %0d cycles, bound %0d", t, span, bound);
+      errors++;
+    end
+    if (stream_gaps != 0) begin
+      $display("ERROR: full-rate tile %0d: win_valid low in %0d cycles, so the stream was not at full rate", t, stream_gaps);
+      errors++;
+    end
+  endtask
+
+  // Run the tiles back to back, the random ones first
   initial begin
-    tiles[0] = '{nbx: 3, nby: 3, ax: 37, ay: 5, fx: 32, fy: 32, gain: 65280 / 100};
-    tiles[1] = '{nbx: 33, nby: 2, ax: 63, ay: 62, fx: 7, fy: 50, gain: 65280 / 700};
-    build_stream(0);
-    build_stream(1);
+    tiles[0] = '{nbx: 3, nby: 3, ax: 37, ay: 5, fx: 32, fy: 32, gain: 65280 / 100, traffic: RANDOM};
+    tiles[1] = '{nbx: 33, nby: 2, ax: 63, ay: 62, fx: 7, fy: 50, gain: 65280 / 700, traffic: RANDOM};
+    tiles[2] = '{nbx: 4, nby: 3, ax: 12, ay: 40, fx: 50, fy: 9, gain: 65280 / 300, traffic: SINGLE_STALLS};
+    tiles[3] = '{nbx: 4, nby: 3, ax: 0, ay: 63, fx: 0, fy: 33, gain: 65280 / 500, traffic: STALL_BURSTS};
+    tiles[4] = '{nbx: 3, nby: 4, ax: 45, ay: 1, fx: 21, fy: 0, gain: 65280 / 200, traffic: LONG_STALLS};
+    foreach (tiles[t]) begin
+      build_stream(t);
+    end
     $display("tile_row_buffer_tb: LANES %0d, %0d stream beats, %0d patch beats", LANES,
              stream.size(), patches.size());
 
@@ -375,7 +525,7 @@ module tile_row_buffer_tb;
     reset_in_n = 1'b1;
     repeat (5) @(posedge clk);
 
-    for (int t = 0; t < 2; t++) begin
+    foreach (tiles[t]) begin
       @(negedge clk);
       tp_nbx = 6'(tiles[t].nbx);
       tp_nby = 6'(tiles[t].nby);
@@ -387,8 +537,9 @@ module tile_row_buffer_tb;
       current = t;
       @(negedge clk);
       tile_active = 1'b1;
-      $display("tile_row_buffer_tb: tile %0d, %0d x %0d blocks, ax %0d ay %0d fx %0d fy %0d gain %0d", t,
-               tiles[t].nbx, tiles[t].nby, tiles[t].ax, tiles[t].ay, tiles[t].fx, tiles[t].fy, tiles[t].gain);
+      $display("tile_row_buffer_tb: tile %0d, %0d x %0d blocks, ax %0d ay %0d fx %0d fy %0d gain %0d, %s traffic", t,
+               tiles[t].nbx, tiles[t].nby, tiles[t].ax, tiles[t].ay, tiles[t].fx, tiles[t].fy, tiles[t].gain,
+               tiles[t].traffic.name());
       fork
         begin
           wait (result_count == tiles[t].nbx * tiles[t].nby * BEATS_PER_BLOCK);
@@ -407,6 +558,9 @@ module tile_row_buffer_tb;
       if (beat_count != result_count) begin
         $display("ERROR: %0d lane beats but %0d results", beat_count, result_count);
         errors++;
+      end
+      if (tiles[t].traffic != RANDOM) begin
+        check_full_rate(t);
       end
       @(negedge clk);
       tile_active = 1'b0;
