@@ -291,7 +291,7 @@ proc scan_successor {net out_name} {
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
           return [list flop $inst]
         }
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next $output
@@ -348,7 +348,7 @@ proc scan_out_sink {block chain} {
       return $sink
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       return $sink
     }
     set sink [$inst findITerm A]
@@ -362,7 +362,7 @@ proc scan_sweep_dead {block} {
   while 1 {
     set dead {}
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} {
         lappend dead $inst
