@@ -3,16 +3,19 @@
 CI_DIR = $(BUILD)/ci
 CI_SIGNOFF = signoff run signoff/tigress_ste.toml
 
-.PHONY: ci ci-bench ci-early ci-layout
+.PHONY: ci ci-bench ci-units ci-early ci-layout
 
 # Run every check of a landing
 ci: CHECK_DEF = $(BUILD)/layout/eco.def
-ci: tools-check lump-spef-selftest ci-bench bench-own ci-layout check-selftest check-layout check-layout-bad ci-early check-floorplan check-floorplan-bad check-longlife check-slvt equiv-layout
+ci: tools-check lump-spef-selftest ci-bench bench-own ci-units ci-layout check-selftest check-layout check-layout-bad ci-early check-floorplan check-floorplan-bad check-longlife check-slvt equiv-layout
 	@echo "ci: PASS"
 
 # Run the testbench and the mutants under the sign-off command
 ci-bench:
 	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_DIR)/bench
+
+# Run the unit benches and the block's own benches of the saturation clear, the tile rate and the reset latency
+ci-units: unit-front unit-corr unit-top sat-clear rate reset-latency
 
 # Lay out the full design through detailed routing and the ECO on it
 ci-layout: synth
