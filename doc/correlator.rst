@@ -220,9 +220,9 @@ about 15,360::
    Cr = (Xr * R + 256) >> 9,   Ci = (Xi * R + 256) >> 9
 
 The reciprocal table holds ``T[i] = floor(7864320 / (32 i + 16) + 0.5)`` for i = 32
-to 88 (7,562 down to 2,777) and 0 below 32. A zero product stays zero. Over all
-4,096 x 4,096 values of (Xr, Xi) the output components stay within +-15,582 and the
-magnitude within 15,118 to 15,963.
+to 88 (7,562 down to 2,777) and 0 below 32. A zero product stays zero. Over every
+(Xr, Xi) that the normalization produces, the output components stay within
++-15,582 and the magnitude within 15,031 to 16,059.
 
 Because the inverse transform is run forward, the real part of the engine's output
 is 4096 times the real part of the inverse DFT of conj(C). With C built as

@@ -134,9 +134,13 @@ Second review
      - A one-cycle core_clk event is missed by the register block at half of the
        clock phases, and a one-cycle cfg_clk command acts twice in core_clk.
      - Medium
-     - Events cross as levels (counters and sticky flags), and clear commands as
-       toggles that the engine turns into one-cycle pulses.
-     - Bench run regs and the reset runs in each phase of cfg_clk.
+     - Counts cross as levels, each saturation as an event that the engine holds
+       for two core_clk cycles, and clear commands as toggles that the engine
+       applies at the next core_clk edge, where a saturation at the write's edge
+       keeps the flag set.
+     - Bench run regs, the reset runs in each phase of cfg_clk, and the
+       saturation bench (``make sat-clear``), which sweeps a saturation across
+       the W1C write with the flag clear and set.
    * - S4
      - A flop behind a closed clock gate never sees the synchronous reset and keeps
        a stale valid.

@@ -398,7 +398,8 @@ pipelined tree, because ASAP7's scan flops have no asynchronous reset.
      - 16 core_clk cycles
      - port register, distribution stage, leaf stage in each unit
      - The engine: streams, lanes, bank pipelines, sequencer, correlator and
-       solver state. The memories and the registers keep their contents. The
+       solver state, and the saturation flags. The memories and the registers
+       keep their contents. The
        engine's event counters return to 0, which the register block sees as an
        event.
    * - ``cfg_rst_n``

@@ -257,11 +257,13 @@ tile in the first column or row sends a pair of zero patches in place of the
 missing neighbor's, and its offset then carries confidence 0.
 
 Patch and window beats share the stream in any order at beat granularity, except
-that a tile's windows must follow the emission of its placement. A patch beat
-that arrives while the patch buffer holds a pair that is still being transformed
-waits on the stream, and stalls the window beats behind it (``STATUS.patch_free``
-tells when a new pair can enter without a stall). A window beat that arrives before
-the blend has taken a placement waits likewise.
+that a tile's windows must follow the emission of its placement, and no patch beat
+of tile n + 3 or a later tile may come before the last window beat of tile n. A
+patch beat that arrives while the patch buffer holds a pair that is still being
+transformed waits, once the five beats of the block's input buffer are full, on
+the stream, and stalls the window beats behind it (``STATUS.patch_free`` tells
+when a new pair can enter without a stall). A window beat that arrives before the
+blend has taken a placement waits likewise.
 
 Refill and drain streams
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,7 +272,8 @@ For each block of a tile's footprint, in raster order, the outside sends 512 ref
 beats and receives 512 drain beats, beat j of a block being row ``j >> 3``, word
 columns ``4 (j & 7)`` to ``4 (j & 7) + 3`` (specification, Mosaic banks), with
 ``tlast`` on beat 511. The refill of block n is accepted only after the drain of
-block n - 4 has sent its last beat. Block n's drain starts after its last lane
+block n - 4 has sent its last beat, and the refill of a tile's first block only
+after the last drain beat of the tile before. Block n's drain starts after its last lane
 update has been written back. The outside must write back a drained block before
 it refills the same mosaic block for a later tile, because the block keeps no
 copy. A refill ``tlast`` in the wrong place is ignored (the beat count alone
@@ -303,7 +306,7 @@ Registers
 The register block is an AXI4-Lite slave on cfg_clk with a 12-bit byte address.
 Registers are 32 bits wide at word addresses. Reads of unused addresses return 0,
 and writes to them or to read-only registers are ignored. Every response is OKAY.
-Byte strobes apply to read-write registers.
+Byte strobes apply to read-write and W1C registers.
 
 .. list-table::
    :header-rows: 1
@@ -380,9 +383,11 @@ Byte strobes apply to read-write registers.
      - 15:0 placements emitted since the engine's reset, wrapping
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. IRQ_STATUS bit
-0 is set when TILE_COUNT changes, bit 1 when PLACE_COUNT changes, bits 2 and 3
-when the engine's flag rises. Writing 1 to bit 2 or 3 also clears the engine's
-flag, one core_clk cycle after the register block's request is seen.
+0 is set when TILE_COUNT changes, bit 1 when PLACE_COUNT changes, and bits 2 and 3
+on every saturation of a sum or a weight, whether or not its STATUS flag is set
+already. Writing 1 to bit 2 or 3 also clears the engine's flag at the first
+core_clk edge after the write. A saturation at the write's edge or later sets the
+bit again and keeps the flag set, and one before it may be cleared with it.
 
 Where requests meet
 -------------------
@@ -403,12 +408,12 @@ Where requests meet
    * - Refill or drain against a lane update in one bank
      - The lane update keeps its slot. Refill waits at most one cycle, drain at most four, and the waiting stream's port may drop ready.
    * - Patch beats against window beats
-     - Beats are taken in stream order. A beat that its unit cannot take stalls the stream, including beats for the other unit behind it.
+     - Beats are taken in stream order. A beat that its unit cannot take waits, once the five beats of the block's input buffer are full, on the stream, and stalls the beats for the other unit behind it.
    * - Register write against the engine's use
      - Settings are copied at the start of a tile (FEATHER_GAIN when the blend takes a placement, solver settings when it starts a tile). A write in mid-tile takes effect at the next tile.
    * - Read and write of one register in the same cycle
-     - The write address, write data and read address channels are taken in one cycle at most each. When a read and a write complete in the same cycle, the read returns the value before the write.
+     - The write address, write data and read address channels are taken in one cycle at most each. When a read and a write complete in the same cycle, the read returns the value before the write. A read returns the value in the cycle its data is formed, once the response before it has been taken.
    * - W1C write against a new event on the same bit
      - The event wins, and the bit stays set.
    * - Access in the first cycle after a reset
-     - Accepted: each ready flop rises in the cycle after its tree releases, and a transfer in that cycle completes.
+     - Accepted: each ready flop rises in the cycle after its tree releases, and a transfer in that cycle completes. Counted from the first edge that samples the reset high as edge 0, the first tile beat completes at core_clk edge 5 after ``core_rst_n``, the first read address at cfg_clk edge 4 after ``cfg_rst_n``, and the engine's ports open at core_clk edge 10 after ``cfg_rst_n``, at every phase.

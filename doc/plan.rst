@@ -185,8 +185,9 @@ column first::
    bits 55:32  sum of pixel 2m+1   bits 63:56  weight of pixel 2m+1
 
 An update adds p into the sum and w into the weight of each pixel, each saturating
-at its maximum (16,777,215 and 255). A saturation of a sum sets the sticky status
-bit ``STATUS.sum_sat``, of a weight ``STATUS.weight_sat``. The normalized mosaic
+at its maximum (16,777,215 and 255). A saturation is an update whose exact result
+exceeds the maximum. A saturation of a sum sets the sticky status bit
+``STATUS.sum_sat``, of a weight ``STATUS.weight_sat``. The normalized mosaic
 pixel is sum / weight, which the outside computes.
 
 Mosaic banks
@@ -411,14 +412,15 @@ Tile sequence and throughput
 
 A tile's blend starts when the block sequencer takes a placement from the position
 solver and ends with the last drain beat of its last block. The next placement is
-taken then. Window beats that arrive before a placement is taken wait on the
-stream. The DMA must therefore send the windows of tile n only after tile n's
+taken then. Window beats that arrive before a placement is taken wait, once the
+five beats of the block's input buffer are full, on the stream. The DMA must therefore send the windows of tile n only after tile n's
 placement has been emitted on the position stream.
 
 With eight lanes a window takes 512 cycles, so a tile of 33 x 33 blocks takes
 1089 x 512 = 557,568 cycles of window beats. The patches of the next tile add
 2,048 beats on the same stream, and a pair sent while the patch buffer is busy
-stalls the stream until it is free. Filling and flushing the block pipeline
+stalls the stream, once the five beats of the input buffer are full, until the
+patch buffer is free. Filling and flushing the block pipeline
 (refill of the first block, drain of the last) takes about 1,100 cycles. The
 requirement is at most 600,000 cycles a tile at eight lanes.
 
@@ -434,8 +436,9 @@ The solver receives two offsets a tile from the correlator, in order: the left
 pair's (dxL, dyL, cL) and the top pair's (dxT, dyT, cT), offsets in 1/64 pixel
 (signed), confidences 0 to 255. It keeps the tile column ``col`` (0 to
 ``GRID_COLS - 1``) and row ``row`` of the tile being solved, starting at (0, 0)
-after reset and stepping in raster order. The position row memory holds the
-placement of each column of the previous row.
+after reset and stepping in raster order. Write ``GRID_COLS`` only before the
+first tile of a row. The position row memory holds the placement of each column of
+the previous row.
 
 With ``SX = 64 * STEP_X`` and ``SY = 64 * STEP_Y`` (the nominal tile pitch in 1/64
 pixel) and the previous placements PL (the tile to the left, from this row) and PT
@@ -467,16 +470,24 @@ that the engine samples: the block sequencer copies ``FEATHER_GAIN`` when it tak
 a placement, and the solver copies the rest when it starts a tile. A write during a
 tile takes effect at the next tile.
 
-Events of the engine cross to the register block as levels: the count of tiles
-blended and of placements emitted (16-bit counters in core_clk flops), and the
-sum and weight saturation flags, which stay set until cleared. The register block
-compares each counter with its own copy and sets the matching interrupt status bit
-when they differ, so no event depends on the phase of core_clk against cfg_clk.
-A write of 1 to a saturation status bit toggles a request flop in the cfg_clk
-domain. The engine registers the toggle once more and clears its flag exactly two
-core_clk cycles after the toggle flop changes, on an edge that cfg_clk shares, so
-a flag that an event sets just before the clear is still sampled by the register
-block. An event in the cycle of the clear wins, and the flag stays set.
+Events of the engine cross to the register block as levels on timed paths. The
+count of tiles blended and of placements emitted are 16-bit counters in core_clk
+flops, and the register block compares each with its own copy and sets the
+matching interrupt status bit when they differ. Each saturation is held as an
+event for two core_clk cycles, so exactly one cfg_clk edge samples it, and that
+edge sets the matching interrupt status bit. No event therefore depends on the
+phase of core_clk against cfg_clk. An engine event, a count change or a
+saturation, sets its IRQ_STATUS bit at the first cfg_clk edge after it, and
+``irq`` follows one cfg_clk cycle later. An event at the edge of a W1C write of
+its bit wins, and the bit stays set.
+
+The sum and weight saturation flags are sticky levels in core_clk flops, which
+STATUS reads. A write of 1 to a saturation status bit toggles a request flop in
+the cfg_clk domain at the write's edge, and the engine clears its flag at the
+next core_clk edge. A saturation at the write's edge or later keeps the flag set,
+and its event sets the status bit again, so a set flag always has its status bit
+set once the event has crossed. A saturation before the write's edge may be
+cleared with it.
 
 The solver copies its settings when it takes a tile's left offset. PLACE_COUNT
 counts the records taken on the position stream. The row buffer takes exactly
@@ -528,8 +539,8 @@ scan flops have no asynchronous reset.
 * Every functional clock-gate enable is forced on while the engine is in reset.
 
 A reset of core_clk alone clears the engine: streams, lanes, banks' pipelines,
-sequencer, correlator and solver state (tile counters, column and row). Memory
-contents are not cleared. The registers keep their values. The engine's event
+sequencer, correlator and solver state (tile counters, column and row) and the
+saturation flags. Memory contents are not cleared. The registers keep their values. The engine's event
 counters return to 0, and the register block sees the change as an event.
 
 A reset of cfg_clk alone clears the registers to their reset values and, because
@@ -540,7 +551,11 @@ Minimum length. ``core_rst_n`` must stay low for at least 16 core_clk cycles, an
 ``cfg_rst_n`` for at least 8 cfg_clk cycles. Sixteen cycles cover the three tree
 stages and the longest lane and bank pipeline, whose clock gates are forced on.
 The first transfer after a reset can complete in the cycle after the ready flop
-rises.
+rises. Counted from the first edge that samples the reset high as edge 0, the
+first tile beat completes at core_clk edge 5 after a ``core_rst_n`` reset, and
+the first AXI4-Lite read address at cfg_clk edge 4 after a ``cfg_rst_n`` reset,
+with the engine's ports following at core_clk edge 10. The figures are the same
+at every phase of the release against cfg_clk.
 
 Timing budgets
 --------------
@@ -911,6 +926,27 @@ contents. All runs together must stay within the bench's 40 seconds.
 The testbench makes no use of the design's internals. The units carry their own
 assertions on the bank schedule, the refill pointer compare and the clock-gate
 enables, which the simulator checks in every run.
+
+Three benches of the whole block run outside the plusargs list, and ``make
+ci-units`` runs them with the unit benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+   * - ``make rate``
+     - Three tiles of 33 x 33 blocks with every port at full rate, at eight and
+       four lanes: at most 600,000 cycles a tile at eight lanes, and no window
+       after a tile's first over 512 x 8 / LANES + 8 cycles
+   * - ``make sat-clear``
+     - A saturation at each core_clk edge from five before a W1C write of its
+       IRQ_STATUS bit to five after it, with the flag clear, left over from a
+       core_clk reset, and set. The bench forces the block sequencer's saturation
+       inputs.
+   * - ``make reset-latency``
+     - The edge of the first tile beat and the first read address after each
+       reset kind, at both phases of the release against cfg_clk
 
 Random start
 ~~~~~~~~~~~~
