@@ -1,7 +1,7 @@
 name,figure,value
 tigress_ste,bench_lanes,4
 tigress_ste,bench_tile_cycles,1.11771e+06
-tigress_ste,cell_area_um2,25997.8
+tigress_ste,cell_area_um2,26679.1
 tigress_ste,core_area_um2,120283
 tigress_ste,die_area_um2,121049
 tigress_ste,excepted_endpoints,0
@@ -14,4 +14,4 @@ tigress_ste,standard_cell_power_mw,68.3135
 tigress_ste,synth_cells,117730
 tigress_ste,tile_cycles_8_lanes,558854
 tigress_ste,timed_endpoints,151888
-tigress_ste,wire_length_um,1.48522e+06
+tigress_ste,wire_length_um,1.49132e+06
