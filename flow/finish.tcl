@@ -35,7 +35,7 @@ proc route_edits_end {what} {
 
 open_stage eco
 set ::clock_tree_built 1
-read_constraints
+tee -file [file join $layout_dir final_sdc.log] {read_constraints}
 set_propagated_clock [all_clocks]
 
 # Time setup into SI at the func period again
@@ -312,3 +312,6 @@ file delete [file join $layout_dir lumped.spef]
 if {[llength $long_pins]} {
   error "finish: [llength $long_pins] data pins over $data_slew_limit ps under the lumped reading"
 }
+
+# Layout gate figures of the delivered layout, which make check-layout judges
+write_route_checks [file join $layout_dir final_checks.rpt] [file join $layout_dir final_sdc.log] $finish_drc final

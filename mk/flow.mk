@@ -87,9 +87,9 @@ check-floorplan-bad: $(LAYOUT_DIR)/place.def
 	@if $(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/bad_rotated.def --lefs $(LAYOUT_LEFS); then \
 	  echo "check_floorplan passed a rotated memory"; exit 1; else echo "check_floorplan failed the rotated memory, as it must"; fi
 
-# Gate of the routed layout on the ECO stage's report; the layout itself is not a prerequisite
+# Gate of the routed layout on the final stage's report; the layout itself is not a prerequisite
 check-layout:
-	$(LAYOUT_PYTHON) scripts/check_layout.py --report $(LAYOUT_DIR)/eco_checks.rpt --pending signoff/pending
+	$(LAYOUT_PYTHON) scripts/check_layout.py --report $(LAYOUT_DIR)/final_checks.rpt --pending signoff/pending
 
 # The gate must pass a clean report, fail a faulty one, and take a miss only where the pending list names it
 LAYOUT_CASES = tests/cases/check_layout
