@@ -314,4 +314,6 @@ if {[llength $long_pins]} {
 }
 
 # Layout gate figures of the delivered layout, which make check-layout judges
+# The lumped reading above left its own parasitics in the timer.
+read_spef [file join $layout_dir final.spef]
 write_route_checks [file join $layout_dir final_checks.rpt] [file join $layout_dir final_sdc.log] $finish_drc final
