@@ -392,6 +392,27 @@ dict for {name rows} $sets {
 }
 puts "clock_report: clock paths without derates ([elapsed])"
 
+# Insertion delay at SS without derates, as the specification's target counts it
+if {[lsearch -exact $corners ss] >= 0} {
+  set plain_lines [list "Insertion delay at ss without derates" \
+    [format "%-10s %-10s %7s %9s %9s %9s" clock sinks count min mean max]]
+  foreach clock $clocks {
+    lassign [clock_arrival [sta::find_pin $clock] ss $clock] - - port_late
+    set late [dict create registers {} memories {}]
+    dict for {sink group} $tree($clock,sinks) {
+      lassign [clock_arrival [sta::find_pin $sink] ss $clock ^ rise] - - sink_late
+      dict lappend late $group [expr {$sink_late - $port_late}]
+    }
+    foreach group {registers memories} {
+      set values [dict get $late $group]
+      if {![llength $values]} continue
+      lappend plain_lines [format "%-10s %-10s %7d %9.1f %9.1f %9.1f" $clock $group [llength $values] \
+        [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+  lappend lines {*}$plain_lines ""
+}
+
 lappend lines {*}[path_table "Worst $path_count setup paths at ss" [dict get $sets all] [dict get $derated all] [dict get $nominal all]]
 lappend lines {*}[path_table "Worst $path_count setup paths at ss between registers" [dict get $sets registers] \
   [dict get $derated registers] [dict get $nominal registers]]
