@@ -7,19 +7,13 @@ team. The port list, the streams and the registers are in the Tigress-STE
 interface document, and the function in the Tigress-STE specification.
 
 Figures name the run that made them. "The release run" is ``make signoff``
-with the release bars on a clean checkout of the release 1.2 commit 0af29af
-(runs/power_release.rst, section Fourth release run), which rebuilt the layout, the
-views and the own checks from the RTL. Releases 1.0 and 1.1 are described in
-the release notes; the outline, the pins and their order are unchanged since
-release 1.0. "The flow run" is the layout flow of release 1.0 (commit 4287153),
-whose outline, pins and supply straps every later layout keeps.
-
-The views in the repository are of a newer layout of the same netlist, outline
-and pins (commit 61f75c2, views of commit 45ce2d8), which is not released: its
-scan chains are ordered by leaf net and its gated trees' far buffers pulled
-towards their drivers (the release notes, section After release 1.2). The
-figures below are the release run's unless they name that layout. For a
-signed-off hand-off, take the views of commit 0af29af.
+with the release bars on a clean checkout of the release 1.3 commit 82c6671
+(runs/mends_release13.rst, section Release run), which rebuilt the layout, the
+views and the own checks from the RTL. The views in the repository are that
+run's. Releases 1.0 to 1.2 are described in the release notes; the outline, the
+pins and their order are unchanged since release 1.0. "The flow run" is the
+layout flow of release 1.0 (commit 4287153), whose outline, pins and supply
+straps every later layout keeps.
 
 Outline and placement
 ---------------------
@@ -141,12 +135,12 @@ timing reads the outputs the stand-alone way, against the clock port. That
 reading loses the credit of the shared tree that the block's own sign-off
 gives, 65 to 71 ps of setup and 36 to 43 ps of hold on the layout of release 1.1,
 where 3 outputs missed setup at SS and 10 missed hold at FF by up to 4.2 ps. The
-layout of release 1.2 closes the outputs under both readings: its final stage
+layouts since release 1.2 close the outputs under both readings: the final stage
 repairs them with that credit taken away, and ``make check-outputs`` times the
 final layout flat under the stand-alone SDC of SS and of FF. In the release run
-every output met both, the worst at +9.5 ps of setup at SS
-(``drain_tdata[201]``) and +13.6 ps of hold at FF (``axil_rdata[30]``). Time them with the
-stand-alone SDCs.
+every output met both, the worst at +5.7 ps of setup at SS (``scan_out[8]``)
+and +11.0 ps of hold at FF (``drain_tdata[14]``). Time them with the stand-alone
+SDCs.
 
 .. list-table:: Insertion delay to the registers (ps, long-life derates included)
    :header-rows: 1
@@ -159,47 +153,48 @@ stand-alone SDCs.
      - Early range
    * - core_clk
      - SS
-     - 325.4
-     - 303.6 to 359.8
-     - 257.1
-     - 238.4 to 288.1
+     - 360.3
+     - 332.9 to 392.0
+     - 285.2
+     - 264.1 to 313.9
    * - core_clk
      - TT
-     - 247.9
-     - 227.6 to 276.6
-     - 197.7
-     - 180.8 to 223.6
+     - 274.8
+     - 251.3 to 299.5
+     - 219.4
+     - 200.0 to 243.2
    * - core_clk
      - FF
-     - 206.9
-     - 187.1 to 233.0
-     - 166.2
-     - 149.6 to 189.2
+     - 228.8
+     - 206.4 to 252.4
+     - 184.0
+     - 165.4 to 206.2
    * - cfg_clk
      - SS
-     - 325.2
-     - 323.8 to 326.0
-     - 259.9
-     - 259.2 to 260.5
+     - 358.6
+     - 357.3 to 359.9
+     - 287.4
+     - 286.5 to 288.2
    * - cfg_clk
      - TT
-     - 234.3
-     - 233.3 to 235.1
-     - 188.0
-     - 187.3 to 188.6
+     - 256.5
+     - 255.0 to 257.5
+     - 206.1
+     - 205.0 to 206.9
    * - cfg_clk
      - FF
-     - 183.7
-     - 182.5 to 184.5
-     - 148.0
-     - 147.2 to 148.6
+     - 199.2
+     - 197.7 to 200.4
+     - 160.6
+     - 159.4 to 161.5
 
 The figures come from the clock report of the release layout with its extracted
 wires (``make clock-report CLOCK_STAGE=final``, on the layout of the release
-commit). core_clk reaches 28,070
+commit). core_clk reaches 28,136
 registers and the 48 memories, whose clock pins lie inside the register range at
-each corner (304.9 to 350.7 ps late at SS), and cfg_clk reaches the 240 registers
-of the register block. The cfg_clk rows leave out the 10 ps port skew. Every
+each corner (340.9 to 384.9 ps late at SS), and cfg_clk reaches the 238 registers
+of the register block. Without derates the registers' insertion delay at SS runs
+from 298.7 to 352.5 ps (mean 323.9), over the specification's 320 ps. The cfg_clk rows leave out the 10 ps port skew. Every
 clock gate hangs from the root, none behind another, so each register is one gate
 below the clock port. The stand-alone SDC counts each clock's budgets from the
 register whose arrival is nearest the mean; its comments name that register at
@@ -307,11 +302,11 @@ Each copy draws its supply through the M8 and M9 straps alone.
      - Value
      - Source
    * - Power in the workload at TT
-     - 255.8 mW (standard cells 68.7 mW, memories 187.1 mW)
+     - 253.5 mW (standard cells 66.4 mW, memories 187.2 mW)
      - power check of the release run, with the testbench's activity
    * - Current of each rail at TT
-     - 0.37 A into VDD, the same out of VSS
-     - 255.8 mW / 0.7 V
+     - 0.36 A into VDD, the same out of VSS
+     - 253.5 mW / 0.7 V
    * - Static IR drop of the block, each rail
      - at most 2% (14 mV of 0.7 V)
      - limit of the specification
@@ -320,7 +315,7 @@ Each copy draws its supply through the M8 and M9 straps alone.
        (141.5 mW for the 48)
      - limits of the specification
 
-The block's clocks are gated inside it: 186 clock gates (ICGx8DC), all one
+The block's clocks are gated inside it: 186 clock gates (ICGx8DC, four of them in SLVT), all one
 level below the core_clk and cfg_clk roots. The bank memories are clocked in
 the cycles of their accesses, about a quarter of the workload's cycles, so the
 current follows the blend traffic: it is highest while tiles are blended and
@@ -334,16 +329,15 @@ reaches the memory, and the limits above.
 The 2% of IR drop is the block's own, measured from ideal supplies at its M9
 straps. The drop in your grid up to those straps adds to it, so budget your share
 of the chip's supply margin on top of the block's 2%. The release run measured
-1.05% on VDD (7.38 mV) and 0.97% on VSS (6.78 mV), with ideal supplies at the M9 pin shapes.
+0.99% on VDD (6.96 mV) and 0.94% on VSS (6.58 mV), with ideal supplies at the M9 pin shapes.
 
 Scan
 ----
 
 Every flop is a scan flop, stitched by location into 32 chains and ordered
 again by leaf net after the clock tree, so that shift neighbours share a leaf
-(2,603 leaf changes along all chains, from 14,593; cts.log of the layout of
-commit 61f75c2, whose views are committed, line ``scan_reorder:``; release
-1.2's layout keeps the stitch by location). Chains 0 to 30
+(2,946 leaf changes along all chains, from 15,209; cts.log of the release
+layout, line ``scan_reorder:``). Chains 0 to 30
 hold the core_clk flops and chain 31 the cfg_clk flops of the register block, so
 no chain crosses a clock domain. Lengths from the stitch of the release layout
 (place.log, lines ``scan_stitch:``), which include the 171 enable flops of the
@@ -355,24 +349,24 @@ clock gates:
    * - Chains
      - Clock
      - Flops each
-   * - 4, 5, 9, 11, 14, 16 to 19, 24 to 28, 30
+   * - 1, 3, 5 to 8, 10, 12 to 14, 16, 17, 19 to 21, 25, 28 to 30
      - core_clk
-     - 906
-   * - 0 to 3, 6 to 8, 10, 12, 13, 15, 20 to 23, 29
+     - 908
+   * - 0, 2, 4, 9, 11, 15, 18, 22 to 24, 26, 27
      - core_clk
-     - 905
+     - 907
    * - 31
      - cfg_clk
-     - 240
+     - 238
 
-The 28,070 core_clk flops and 240 cfg_clk flops make 28,310 in all. The scan
+The 28,136 core_clk flops and 238 cfg_clk flops make 28,374 in all. The scan
 ports lie on the notch's south edge within 45 um of the inner corner, ``scan_en``
 nearest the corner and then ``scan_in[n]`` and ``scan_out[n]`` in pairs by chain,
 so that both ends of each chain lie near its ports.
 
 Shift runs core_clk at 5000 ps (200 MHz) and cfg_clk, still core_clk divided by
-two, at 10,000 ps. A full load takes 906 core_clk cycles (4.5 us), in which chain
-31 shifts its 240 flops on cfg_clk. In the shift constraints each port has a
+two, at 10,000 ps. A full load takes 908 core_clk cycles (4.5 us), in which chain
+31 shifts its 238 flops on cfg_clk. In the shift constraints each port has a
 budget of 1000 ps, and ``scan_en`` is timed against both clocks. In
 functional mode ``scan_en`` must be held low, and the functional constraints fix
 it at 0. ``scan_en`` drives the scan enable of every flop and the test enable of
@@ -557,9 +551,10 @@ reads.
 The block's constraints source longlife.tcl from ``LONGLIFE_DIR``, or from
 build/longlife when it is unset. ``make check-longlife`` checks that both mode
 files carry the derived figures, and it passes on this installation. The trunk
-check found 95.2% of the 6,331.3 um of clock trunk on M5 to M7 in the final DEF
-of the release 1.2 layout (scripts/check_trunk.py; 98.0% of 4,218.1 um on
-release 1.1, before the 186 clock gates).
+check found 94.1% of the 5,361.3 um of clock trunk on M5 to M7 in the final DEF
+of the release 1.3 layout, under the specification's 95% (scripts/check_trunk.py;
+95.2% on release 1.2, 98.0% of 4,218.1 um on release 1.1, before the 186 clock
+gates).
 
 Your timing must apply the same set-up, so that it sees the block as the
 block's sign-off sees it. Derive longlife.tcl on your installation as above and

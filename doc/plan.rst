@@ -678,7 +678,10 @@ least BUFx8 for its longer net; a repeater added there instead put a buffer's
 delay on branches that are already the latest. After the tree is built, the
 repairs keep the registers where the tree found them: the routing stage's setup
 repair rebuilds no cones of logic, since it placed the cells of a rebuilt cone
-anew, registers among them.
+anew, registers among them. A memory's clock passes its own gate and a buffer
+after the registers' gates are balanced, so it can come late: the final stage
+takes the clock of each memory whose read path is within the setup margin
+earlier, with the gate in SLVT and the gate's driver at BUFx12 or more.
 
 The insertion delay is kept short because the derates turn every unshared
 picosecond of it into skew, and because a port path is timed from the mean

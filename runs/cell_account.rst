@@ -378,3 +378,31 @@ built the scan chains are ordered by leaf net, so that most shift neighbours
 share a leaf (2,603 leaf changes along the chains, from 14,593). The order's
 clean-up takes 2,138 buffers and inverters that drove only SI pins out of the
 logic at the clock-tree stage. Repair buffers rose from 57,368 to 64,562.
+
+Release 1.3
+-----------
+
+The layout of release 1.3 (final DEF md5 da04e5c4, the mended netlist of
+119,192 cells), by ``make cell-account`` on the build of its third trial, whose
+final DEF equals the release run's::
+
+   kind               floorplan       place         cts       route         eco       final
+   logic                  90583       88446       86432       86432       86432       86432
+   ties                       1          22          22          22          22          22
+   registers              28374       28374       28374       28374       28374       28374
+   clock gates              186         186         186         186         186         186
+   memories                  48          48          48          48          48          48
+   clock buffers              0           0        2120        2120        2120        2120
+   hold buffers               0          27        8621       14422       15784       16509
+   port buffers               0         808         808         808         808         808
+   repair buffers             0       55607       61010       61010       61043       61100
+   repair logic               0        1189        2468        2468        2468        2468
+   taps                   14825       14825       14825       14825       14825       14825
+   fill and decap             0           0           0      137732      137338      136867
+
+Against the layout of commit 61f75c2, the clock-tree stage ends with 8,621 hold
+buffers instead of 7,021, routing with 14,422 instead of 11,803, and the ECO
+stage's hold repair adds 1,362 that pad 2,241 ends which met hold by too little
+for coupling, so the final layout holds 16,509 against 11,794. Repair buffers
+fell from 64,562 to 61,100. The registers rose by 64, mostly the forward flags
+that now travel through the delay lines of the FFT's stages.

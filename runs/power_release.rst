@@ -242,7 +242,7 @@ its drain gate, and the earliest a row-buffer register (305.6 ps). With 186
 gates hanging from the root, the trunk grew from 4,218 to 6,355 um and more of
 it lies below M5. Neither was fixed in this release.
 
-The power table of this layout is runs/power_release_table.rst.
+The power table of this layout is runs/power_release_table.rst at commit 171f8e4.
 
 
 Bench and mutants
@@ -578,7 +578,7 @@ SLVT 16.3% PASS, trunk 95.2% of 6,329.0 um on M5 to M7 PASS, scan flush PASS
 skew check passed on skew at every corner (57.5 ps at SS, 49.1 at TT, 46.0 at
 FF) and failed on one clock pin at SS: ``clkbuf_leaf_3__032353_/A`` at 53.0 ps
 against 50 ps (48.7 ps at TT, 47.0 at FF). The power table of this run is
-runs/power_release_table.rst.
+runs/power_release_table.rst at commit e6ccec8.
 
 Margins, outputs and the last clock pin
 ---------------------------------------
@@ -599,7 +599,11 @@ Trials, each started from a database of the release 1.2 build (route stage from
 its clock-tree database for E8; ECO and final stages from its routed database
 for E9, E10 and E14; the final stage alone from its ECO database for E11 to E13,
 and from E14's for E15 to E23). Flow figures are the final stage's, on
-extracted wires; own checks on the final DEF and SPEF.
+extracted wires; own checks on the final DEF and SPEF. From E10 on, the final
+stage's false path on the register ends stayed in force after its round on the
+outputs, so these flow figures time outputs and scan inputs alone
+(runs/mends_release13.rst, section The final stage's false path); the sign-off
+figures time every endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -749,7 +753,7 @@ The skew check passed on skew at every corner (56.2 ps at SS, 49.0 at TT, 45.9
 at FF) and failed on one clock pin at SS: ``clkbuf_leaf_3__032353_/A`` at
 50.5 ps against 50 ps (46.4 ps at TT, 44.7 at FF). ``make signoff`` therefore
 ended with a failure after every check had run. The power table of this run is
-runs/power_release_table.rst; the clock report of the final layout
+runs/power_release_table.rst at commit 666ad99; the clock report of the final layout
 (``make clock-report CLOCK_STAGE=final``) gives the insertion delays in the
 integration notes.
 
