@@ -1,63 +1,109 @@
 Releases
 ========
 
-After release 1.2 (not released)
---------------------------------
+Release 1.3
+-----------
 
-The flow on the main line builds a newer layout of the same netlist, outline,
-pins and pin order, which is not released. Its views are committed (commit
-45ce2d8; final DEF md5 b0829eac, equal to trial E33's); release 1.2's own views
-are those of commit 0af29af.
+Release 1.3 of Tigress-STE, commit 82c6671, mends three faults of the RTL and
+one of the flow, and is laid out from the netlist of the mended RTL (119,192
+cells) on the outline, pins and pin order of release 1.0. The released bench
+passes unchanged.
 
-* The clock-tree stage pulls each buffer of a gated tree that lies more than 80
-  um from its driver towards it, to 62 um or as far as keeps its own loads
-  within 80 um, and grows it to at least BUFx8. The clock pin that release 1.2
-  left at 50.5 ps at SS is gone: the worst clock pin reads 45.7 ps at SS.
-* Once the tree is built, each scan chain is ordered by leaf net within its own
-  flops, so that shift neighbours share a leaf. Leaf changes along the chains
-  fall from 14,593 to 2,603, and the layout holds 11,794 hold buffers against
-  25,381 by the cell account (195,683 standard cells against 207,245).
-* The routing stage's setup repair rebuilds no cones of logic: it placed the
-  cells of a rebuilt cone afresh, registers among them, up to 94 um from their
-  leaf buffers.
+* The correlator's FFT halved the last column-pass line of the neighbour's
+  spectrum as an inverse pass, which put the confidence, the sub-pixel fraction
+  and on weak pairs the peak off the model's. The delay-feedback stage now
+  carries each sample's forward flag through its delay line.
+* At eight lanes the row buffer fell to one window beat every two cycles after
+  the first lane stall of a tile (862,740 cycles a tile). A beat now follows the
+  window memory's last read data into the output queue in the same cycle, and a
+  tile takes 568,484 cycles at eight lanes (``make rate``).
+* A saturation at the edge of a W1C write of its IRQ_STATUS bit was never
+  reported with the flag clear, and one just after it left the flag set with its
+  bit clear. Each saturation now crosses as an event of its own, and a
+  saturation at the write's edge or later keeps the flag set and sets the bit
+  (the specification, section Registers and the engine).
+* The flow's final stage left a false path on every register end in force after
+  its round on the outputs, so its repeater round and its report timed outputs
+  and scan inputs alone. It now removes the exception and checks that register
+  ends are timed. Every flow figure of this release covers every endpoint; the
+  flow figures of release 1.2 covered outputs and scan inputs only. The layout
+  gate and CI now judge the final stage's report instead of the ECO stage's.
 
-Figures of that layout (runs/power_release.rst, section Clock pins, scan order
-and placement repairs): sign-off slack +8.0 ps setup at SS and +6.6 ps hold at
-FF, electrical passed; equivalence of the ECO and final netlists EQUIVALENT
-(own check); skew 58.9 ps at SS, 50.4 at TT, 45.2 at FF; trunk 95.1% on M5 to
-M7; SLVT 17.2%; scan flush passed. A whole sign-off run with the release bars on
-the clean build of commit 45ce2d8 (``signoff run --release -j 8``, 06:21 to
-07:18) passed 28 groups, among them equivalence, gate-level simulation, power
-(254.5 mW in the workload, 67.4 mW in standard cells), ir, drc, lvs, clocks,
-mutants and the goals, and FAILED only the record: the cell area, 25,998 um2,
-lay 3.1% under the 26,830 um2 recorded for release 1.2's layout, outside the 2%
-that the record allows. ``signoff run --only placement --record`` renewed that
-figure (commit 90ca00b). A release run of a commit that holds the new record has
-not been made, so this layout is not signed off.
+The layout also carries the flow's changes since release 1.2: the gated trees'
+far buffers are pulled towards their drivers, the scan chains are ordered by
+leaf net after the clock tree, the routing stage's setup repair rebuilds no
+logic, and the final stage takes the clock of a memory whose read path is short
+of the setup margin earlier (gate in SLVT, the gate's driver at BUFx12). Bank 3's
+memory clock had come 86 ps after its write-back registers' and its read path
+missed setup by 13.2 ps at sign-off before that step (runs/mends_release13.rst).
 
-A release run of commit 2e0717d, the first state of this flow, FAILED on
-equivalence (132 registers and ``axil_rdata[30]`` differed from the
-synthesized netlist, and the workload hung on the final netlist): the scan
-reorder had moved the input of a repair buffer that also drove logic onto
-another flop. Commit 61f75c2 feeds the scan_out ports through the sink that
-serves them alone.
+Verdict
+~~~~~~~
 
-Open on this layout:
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8
+HANDOFF_THREADS=8`` on a clean clone of commit 82c6671 with an empty build
+folder rebuilt synthesis, the layout (final DEF md5 da04e5c4) and the hand-off
+views, and its sign-off run ended SIGNOFF PASS with 29 groups passed and nothing
+open, among them the goals (253.5 mW and 66.4 mW in standard cells, against 260
+and 72 mW; 558,854 cycles a tile normalized from the bench run workload), drc,
+lvs, ir (0.99% on VDD, 0.94% on VSS), equivalence, gate-level simulation,
+mutants (27 of 30 and 18 of 20 caught, 90% each), the record and the rebuilt
+views, with the LEF abstract equal to release 1.1's. The run took 85
+minutes (20:58 to 22:22; runs/mends_release13.rst, section Release run). Its lock group
+had nothing to compare in that clone; ``signoff run --only lock`` on a checkout
+of the same commit beside the locked copies passed. Setup and hold at sign-off
+are +8.3 ps at SS and +3.4 ps at FF. The own checks of the release build of
+commit 9bf0524, whose final DEF is the same, passed on
+the long-life set-up, the four-state reset, SLVT (16.1%), skew at every corner
+(59.1 ps at SS, worst clock pin 46.5 ps), scan flush, equivalence and the
+outputs under the stand-alone SDCs (+5.7 ps of setup at SS on ``scan_out[8]``,
++11.0 ps of hold at FF on ``drain_tdata[14]``), and failed on the trunk (94.1%
+on M5 to M7 against 95%). Release 1.3 is signed off by the sign-off command; the
+trunk's share, hold against its aim and the insertion delay stay open.
 
-* The trunk's share sits at the specification's 95% (95.1% here, 94.8% to
-  95.3% over trials E25 to E33, E30 aside, with the same trunk before
-  routing): 236 um of
-  the 318 um off M5 to M7 lie in 311 trunk nets under 10 um whose wiring is the
-  pin access of two neighbouring cells. The 97% that release 1.2 aimed at is
-  not met; it needs a tree with fewer trunk pins. Three attempts (loads moved
-  beside their drivers, M3 and M4 priced up, the trunk rule off short nets)
-  lowered the share.
-* The placement repairs were probed, not reworked: the repair buffers come from
-  setup repair of wire-bound paths after the design repair, whose slew chains
-  of RVT buffers along wide enables (``drain_tready`` into 256 load enables,
-  eleven buffers, 660 ps) start them. Fanout trees for the wide enables in the
-  RTL or in synthesis were not made.
-* Skew at SS, 58.9 ps, is within 1.1 ps of the 60 ps limit.
+A release run of commit 9bf0524, the same layout, ended SIGNOFF FAIL on the
+record alone: the standard cells drew 66.392 mW against the 68.314 mW recorded
+for release 1.2's layout, 2.8% less. Commit 82c6671 renewed the power figures.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The trunk holds 94.1% of its 5,361.3 um on M5 to M7, below the
+  specification's 95% (95.2% on release 1.2). Of the 314 um off those layers,
+  121 um lie in 144 nets under 10 um and 88 um in six leaf nets of 11 to 17 um
+  into clock gates, which the router may lay on every signal layer. The route
+  stage already read 94.4%. The 97% that release 1.2 aimed at needs a tree with
+  fewer trunk pins and was not tried.
+* Hold at sign-off, +3.4 ps at FF on a bank drain chain (``g_bank[4]`` to
+  ``g_bank[2]``), is below the +5 ps aimed at; the flow read that end at +8.1
+  ps.
+* Skew at SS, 59.1 ps, is within 0.9 ps of the 60 ps limit.
+* The registers' insertion delay at SS without derates runs from 298.7 to
+  352.5 ps (mean 323.9), over the specification's 320 ps (``make clock-report
+  CLOCK_STAGE=final``); with derates, 332.9 to 392.0 ps against release 1.2's
+  303.6 to 359.8 ps.
+* The layout holds 16,509 hold buffers, 4,715 more than the layout of commit
+  61f75c2, and its cell area is 2.6% larger (26,679 um2); the record was renewed
+  for it.
+* The placement repairs were probed, not reworked: slew chains of RVT buffers
+  along wide enables (``drain_tready`` into 256 load enables, eleven buffers,
+  660 ps) start the setup repair's buffers. Fanout trees for the wide enables in
+  the RTL or in synthesis were not made.
+* Memory power and paths through the memories rest on the fakeram views
+  (typical only, derates 1.177 and 0.873) and are estimates.
+* The tile rate is measured with zero patches, so every placement is a
+  fallback, and with the next tile's pairs early in the tile, where the second
+  pair waits about 6,000 cycles behind the busy patch buffer (560,906 cycles a
+  tile with the pairs after windows 100 and 300).
+* The tile crossing of the reset sweep, the unit benches and the block's own
+  benches run in the test command only.
+* Only the R0 orientation was signed off.
+
+Between releases 1.2 and 1.3, the layout of commit 61f75c2 (views of commit
+45ce2d8) passed 28 sign-off groups with the release bars and failed the record
+alone on its smaller cell area, and a release run of commit 2e0717d FAILED on
+equivalence, since the first scan reorder had moved logic onto another flop.
+Neither was released.
 
 Release 1.2
 -----------

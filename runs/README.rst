@@ -377,3 +377,48 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - not judged; EQUIVALENT (own check)
      - L 99,293
+   * - Mended netlist, first layout, scan order stopped at a clock inverter
+     - mends_release13.rst
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - L 99,293
+   * - Mended netlist, second layout, every endpoint timed, sign-off slack
+     - mends_release13.rst
+     - sign-off, some groups
+     - -13.2
+     - -13.2
+     - +7.1
+     - 0
+     - not judged
+     - L 99,293
+   * - Mended netlist, memory clocks taken earlier, sign-off slack, electrical
+     - mends_release13.rst
+     - sign-off, some groups
+     - +8.3
+     - 0
+     - +3.4
+     - 0
+     - not judged; EQUIVALENT (own check); trunk 94.1% FAIL
+     - L 99,293
+   * - Release run, commit 9bf0524 (make signoff, release bars)
+     - mends_release13.rst
+     - sign-off, record FAILED
+     - +8.3
+     - 0
+     - +3.4
+     - 0
+     - drc pass; own trunk FAIL (94.1%)
+     - L 99,293
+   * - Release run, commit 82c6671 (make signoff, release bars)
+     - mends_release13.rst
+     - sign-off
+     - +8.3
+     - 0
+     - +3.4
+     - 0
+     - drc pass; own trunk FAIL (94.1%)
+     - L 99,293
