@@ -61,3 +61,9 @@ proc pnr_report_power {corner} {
 proc pnr_repair_setup_in_place {args} {
   repair_timing {*}$args -skip_remap
 }
+
+# Routing layers of the given nets, which the global and detailed routers and the
+# repairs keep to except on the way into pins
+proc pnr_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
