@@ -10,6 +10,13 @@ open_stage cts
 source [file join $repo_dir scripts clock_trunk.tcl]
 clock_gate_nets_plain
 clock_gate_feed_rule gate_feed
+
+# Hold every trunk net to the trunk layers. The nets into the clock gates reach a clock
+# pin, so the layer range of clock nets leaves them free, and a net inside one routing
+# cell gets no global route; both were laid on M2 to M4.
+set trunk_nets [clock_trunk_net_names]
+pnr_net_layers [lindex $trunk_layers 0]-[lindex $trunk_layers end] $trunk_nets
+puts "route: [llength $trunk_nets] trunk nets held to [lindex $trunk_layers 0] to [lindex $trunk_layers end]"
 set ::clock_tree_built 1
 puts "route: reading the constraints"
 tee -file [file join $layout_dir route_sdc.log] {read_constraints}

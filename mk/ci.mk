@@ -7,7 +7,7 @@ CI_SIGNOFF = signoff run signoff/tigress_ste.toml
 
 # Run every check of a landing
 ci: CHECK_DEF = $(BUILD)/layout/final.def
-ci: tools-check lump-spef-selftest ci-bench bench-own ci-units ci-layout check-selftest check-layout check-layout-bad ci-early check-floorplan check-floorplan-bad check-longlife check-slvt equiv-layout
+ci: tools-check lump-spef-selftest ci-bench bench-own ci-units ci-layout check-selftest check-layout check-layout-bad ci-early check-floorplan check-floorplan-bad check-longlife check-slvt check-trunk equiv-layout
 	@echo "ci: PASS"
 
 # Run the testbench and the mutants under the sign-off command

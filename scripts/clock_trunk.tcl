@@ -246,6 +246,46 @@ proc clock_trunk_rule {rule {ports {core_clk cfg_clk}}} {
   puts "clock_trunk_rule: $rule on $count trunk nets"
 }
 
+# The trunk nets as the trunk's share counts them: from each clock port down through
+# buffers and inverters, every net whose loads are all buffers, inverters or clock gates
+proc clock_trunk_net_names {{ports {core_clk cfg_clk}}} {
+  set block [ord::get_db_block]
+  set frontier {}
+  foreach port $ports {
+    lappend frontier [[$block findBTerm $port] getNet]
+  }
+  set names {}
+  set seen [dict create]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set loads 0
+      set trunk 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {![string match ICG* $master]} {
+          set trunk 0
+        }
+      }
+      if {$trunk && $loads} {
+        lappend names [$net getName]
+      }
+    }
+    set frontier $next
+  }
+  return $names
+}
+
 # Keep the trunk rule only on the trunk nets that feed buffers and inverters alone: take it off
 # the nets into the clock gates and off the nets of the gated trees below them. The router keeps
 # a clock net on the trunk layers only while it reaches no clock pin, and a clock gate's is one,
