@@ -662,13 +662,14 @@ hangs from the root's tree, none behind another, so each register is one gate
 below the root. The tree is built of SLVT
 buffers. The trunk, from the root to the last buffer level ahead of the leaf
 buffers and clock gates, is routed on M5 to M7, so that at least 95% of its
-wirelength lies on those layers. Its nets that feed buffers alone carry a
-double-width, double-spacing rule on M5 to M7, and the router holds them to
-those layers. The nets into the clock gates reach a clock pin, so the router
-may lay them on any signal layer; on them the double rule, which takes three
-tracks on M5 to M7 against one below, drew the wires down to M2 to M4, slowed
-the gated branches and cost the trunk four points of its share. They carry
-instead twice the spacing on M3 and M4, which prices those layers up. The nets
+wirelength lies on those layers. The routing stage holds every trunk net to
+M5 to M7, and only the way into a pin leaves them. The router's layer range for
+clock nets would not be enough, because it leaves the nets into the clock
+gates free (they reach a clock pin) and gives a net between neighbouring
+buffers inside one routing cell no global route. The trunk nets that feed buffers alone carry a double-width,
+double-spacing rule on M5 to M7. The nets into the clock gates carry twice the
+spacing on M3 and M4 instead, because the double rule, which takes three
+tracks on M5 to M7 against one below, slowed the gated branches. The nets
 of the gated trees below the gates are not trunk and carry no rule: its wide
 wires crowded M6 in the strip over the bank array and were laid on M4 there.
 Their single-width wires are slow over a long run, so a buffer of a gated tree

@@ -14,6 +14,8 @@ set data_slew_limit 80.0
 set clock_slew_aim 46.0
 # Hold (ps) that a path keeps above the hold margin when a hold buffer is taken out for setup
 set hold_trade_spare 3.0
+# A memory's grown clock driver moves to a free place at most this far (um)
+set memory_clock_reach 15.0
 
 # Edits outside the repair rounds are routed at once, inside a window of incremental global
 # routing: a repair call that finds nothing to mend makes no round and routes nothing, and an
@@ -22,9 +24,23 @@ set hold_trade_spare 3.0
 proc route_edits_begin {} {
   global_route -start_incremental
 }
+# Registers and clock gates stay where the tree found them while the edits are legalized.
+# When three memory clock drivers grew to BUFx12, legalization moved a bank drain register
+# 49.6 um from its leaf buffer, and its clock pin read 69.5 ps at SS.
 proc route_edits_end {what} {
   global layout_dir min_routing_layer max_routing_layer route_extra_time_limit
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "finish: [llength $held] registers and clock gates held in place while the edits were legalized"
   global_route -end_incremental
   set drc [file join $layout_dir finish_edits_drc.rpt]
   file delete -force $drc
@@ -136,12 +152,80 @@ proc upsize_slew_drivers {report {only_limit ""}} {
   }
   return $upsized
 }
+# Move a cell to the nearest free place in the rows within the reach (um) that holds the given
+# width, and return the distance moved (um), or -1 when there is none
+proc move_to_room {inst width reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set span [expr {round($reach * $dbu)}]
+
+  # Cells near the window, the cell itself left out
+  set near {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 - $span - $width || [$other_box xMin] > $x0 + $span + $width} continue
+    if {[$other_box yMax] < $y0 - $span || [$other_box yMin] > $y0 + $span} continue
+    lappend near [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+  }
+
+  # Free runs of sites in each row of the window
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {abs([$row_box yMin] - $y0) > $span} continue
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach cell $near {
+      lassign $cell ax0 ay0 ax1 ay1
+      if {$ay1 <= [$row_box yMin] || $ay0 >= [$row_box yMax]} continue
+      lappend taken [list $ax0 $ax1]
+    }
+    set start [expr {max([$row_box xMin], $x0 - $span)}]
+    set stop [expr {min([$row_box xMax], $x0 + $span + $width)}]
+    foreach interval [concat [lsort -integer -index 0 $taken] [list [list $stop $stop]]] {
+      lassign $interval ax0 ax1
+      set free_end [expr {min($ax0, $stop)}]
+      # First site at or after the start, then the site nearest the cell's own x
+      set first [expr {[$row_box xMin] + (($start - [$row_box xMin] + $site - 1) / $site) * $site}]
+      set last [expr {$free_end - $width}]
+      if {$last >= $first} {
+        set x [expr {[$row_box xMin] + round((min(max($x0, $first), $last) - [$row_box xMin]) / double($site)) * $site}]
+        if {$x < $first} {
+          set x [expr {$x + $site}]
+        }
+        if {$x > $last} {
+          set x [expr {$x - $site}]
+        }
+        if {$x >= $first && $x <= $last} {
+          set distance [expr {abs($x - $x0) + abs([$row_box yMin] - $y0)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x [$row_box yMin] [$row getOrient]]
+          }
+        }
+      }
+      set start [expr {max($start, $ax1)}]
+    }
+  }
+  if {$best eq ""} {
+    return -1
+  }
+  lassign $best distance x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  return [expr {$distance / double($dbu)}]
+}
+
 # Memories whose read paths miss setup take their clock earlier: the gate cell in SLVT and
 # its clock driver at BUFx12 or more. A memory's clock passes its own gate and a buffer after
 # the registers' gates are balanced, so it can come late. On the layout of commit 3c01e85 bank
 # 3's memory clock arrived 86 ps after its write-back registers' (-12.5 ps at SS); with its
 # gate in SLVT and the gate's BUFx4 driver at BUFx12f the path read +16.9 ps.
 proc speed_up_memory_clocks {margin} {
+  global memory_clock_reach
   set done {}
   foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
@@ -175,12 +259,27 @@ proc speed_up_memory_clocks {margin} {
       puts "finish: [get_full_name $gate] $gate_master to $fast_master for $memory_name"
     }
 
-    # The gate's clock driver up to BUFx12
+    # The gate's clock driver up to BUFx12, moved to the nearest free place that holds it. On
+    # the routed layout legalization sends a grown cell that overlaps its neighbours, or one of
+    # them, to the nearest free place: with two memory clock drivers grown side by side over
+    # bank 4's drain registers, that place lay 50 um off.
     set clock_pin [get_pins -of_objects $gate -filter "direction == input && name == CLK"]
     set feeder [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+    set feeder_inst [[ord::get_db_block] findInst [get_full_name $feeder]]
+    if {$feeder_inst eq "NULL"} {
+      error "finish: no instance [get_full_name $feeder] in the database"
+    }
+    set before [get_property $feeder ref_name]
     for {set step 0} {$step < 6} {incr step} {
       if {![regexp {^BUFx([0-9]+)} [get_property $feeder ref_name] -> size] || $size >= 12} break
       if {![upsize_cell $feeder "the clock of $memory_name"]} break
+    }
+    set moved [move_to_room $feeder_inst [[$feeder_inst getMaster] getWidth] $memory_clock_reach]
+    if {$moved < 0} {
+      replace_cell $feeder [lindex [get_lib_cells */$before] 0]
+      puts "finish: [get_full_name $feeder] back to $before, no room within $memory_clock_reach um"
+    } else {
+      puts "finish: [get_full_name $feeder] moved [format %.2f $moved] um to room for its size"
     }
   }
   puts "finish: [llength $done] memory clocks taken earlier"
