@@ -7,10 +7,10 @@ team. The port list, the streams and the registers are in the Tigress-STE
 interface document, and the function in the Tigress-STE specification.
 
 Figures name the run that made them. "The release run" is ``make signoff``
-with the release bars on a clean checkout of the release 1.3 commit 82c6671
-(runs/mends_release13.rst, section Release run), which rebuilt the layout, the
+with the release bars on a clean checkout of the release 1.4 commit e8b0059
+(runs/trunk_release14.rst, section Release run), which rebuilt the layout, the
 views and the own checks from the RTL. The views in the repository are that
-run's. Releases 1.0 to 1.2 are described in the release notes; the outline, the
+run's. Releases 1.0 to 1.3 are described in the release notes; the outline, the
 pins and their order are unchanged since release 1.0. "The flow run" is the
 layout flow of release 1.0 (commit 4287153), whose outline, pins and supply
 straps every later layout keeps.
@@ -138,8 +138,8 @@ where 3 outputs missed setup at SS and 10 missed hold at FF by up to 4.2 ps. The
 layouts since release 1.2 close the outputs under both readings: the final stage
 repairs them with that credit taken away, and ``make check-outputs`` times the
 final layout flat under the stand-alone SDC of SS and of FF. In the release run
-every output met both, the worst at +5.7 ps of setup at SS (``scan_out[8]``)
-and +11.0 ps of hold at FF (``drain_tdata[14]``). Time them with the stand-alone
+every output met both, the worst at +5.9 ps of setup at SS (``pos_data[1]``)
+and +11.9 ps of hold at FF (``axil_rdata[21]``). Time them with the stand-alone
 SDCs.
 
 .. list-table:: Insertion delay to the registers (ps, long-life derates included)
@@ -153,48 +153,48 @@ SDCs.
      - Early range
    * - core_clk
      - SS
-     - 360.3
-     - 332.9 to 392.0
-     - 285.2
-     - 264.1 to 313.9
+     - 359.2
+     - 334.8 to 389.7
+     - 284.2
+     - 265.7 to 311.7
    * - core_clk
      - TT
-     - 274.8
-     - 251.3 to 299.5
-     - 219.4
-     - 200.0 to 243.2
+     - 273.6
+     - 252.9 to 295.9
+     - 218.3
+     - 201.3 to 240.2
    * - core_clk
      - FF
-     - 228.8
-     - 206.4 to 252.4
-     - 184.0
-     - 165.4 to 206.2
+     - 227.6
+     - 207.6 to 248.4
+     - 182.9
+     - 166.5 to 202.8
    * - cfg_clk
      - SS
-     - 358.6
-     - 357.3 to 359.9
-     - 287.4
-     - 286.5 to 288.2
+     - 359.3
+     - 357.9 to 360.5
+     - 287.9
+     - 287.0 to 288.6
    * - cfg_clk
      - TT
-     - 256.5
-     - 255.0 to 257.5
-     - 206.1
-     - 205.0 to 206.9
+     - 256.9
+     - 255.4 to 257.9
+     - 206.4
+     - 205.3 to 207.2
    * - cfg_clk
      - FF
-     - 199.2
-     - 197.7 to 200.4
-     - 160.6
-     - 159.4 to 161.5
+     - 199.6
+     - 198.0 to 200.7
+     - 160.9
+     - 159.6 to 161.8
 
 The figures come from the clock report of the release layout with its extracted
 wires (``make clock-report CLOCK_STAGE=final``, on the layout of the release
 commit). core_clk reaches 28,136
 registers and the 48 memories, whose clock pins lie inside the register range at
-each corner (340.9 to 384.9 ps late at SS), and cfg_clk reaches the 238 registers
+each corner (343.2 to 384.3 ps late at SS), and cfg_clk reaches the 238 registers
 of the register block. Without derates the registers' insertion delay at SS runs
-from 298.7 to 352.5 ps (mean 323.9), over the specification's 320 ps. The cfg_clk rows leave out the 10 ps port skew. Every
+from 300.4 to 350.0 ps (mean 322.8), over the specification's 320 ps. The cfg_clk rows leave out the 10 ps port skew. Every
 clock gate hangs from the root, none behind another, so each register is one gate
 below the clock port. The stand-alone SDC counts each clock's budgets from the
 register whose arrival is nearest the mean; its comments name that register at
@@ -302,11 +302,11 @@ Each copy draws its supply through the M8 and M9 straps alone.
      - Value
      - Source
    * - Power in the workload at TT
-     - 253.5 mW (standard cells 66.4 mW, memories 187.2 mW)
+     - 252.8 mW (standard cells 65.6 mW, memories 187.2 mW)
      - power check of the release run, with the testbench's activity
    * - Current of each rail at TT
      - 0.36 A into VDD, the same out of VSS
-     - 253.5 mW / 0.7 V
+     - 252.8 mW / 0.7 V
    * - Static IR drop of the block, each rail
      - at most 2% (14 mV of 0.7 V)
      - limit of the specification
@@ -315,7 +315,7 @@ Each copy draws its supply through the M8 and M9 straps alone.
        (141.5 mW for the 48)
      - limits of the specification
 
-The block's clocks are gated inside it: 186 clock gates (ICGx8DC, four of them in SLVT), all one
+The block's clocks are gated inside it: 186 clock gates (ICGx8DC, five of them in SLVT), all one
 level below the core_clk and cfg_clk roots. The bank memories are clocked in
 the cycles of their accesses, about a quarter of the workload's cycles, so the
 current follows the blend traffic: it is highest while tiles are blended and
@@ -329,7 +329,7 @@ reaches the memory, and the limits above.
 The 2% of IR drop is the block's own, measured from ideal supplies at its M9
 straps. The drop in your grid up to those straps adds to it, so budget your share
 of the chip's supply margin on top of the block's 2%. The release run measured
-0.99% on VDD (6.96 mV) and 0.94% on VSS (6.58 mV), with ideal supplies at the M9 pin shapes.
+1.10% on VDD (7.71 mV) and 0.89% on VSS (6.26 mV), with ideal supplies at the M9 pin shapes.
 
 Scan
 ----
@@ -551,10 +551,8 @@ reads.
 The block's constraints source longlife.tcl from ``LONGLIFE_DIR``, or from
 build/longlife when it is unset. ``make check-longlife`` checks that both mode
 files carry the derived figures, and it passes on this installation. The trunk
-check found 94.1% of the 5,361.3 um of clock trunk on M5 to M7 in the final DEF
-of the release 1.3 layout, under the specification's 95% (scripts/check_trunk.py;
-95.2% on release 1.2, 98.0% of 4,218.1 um on release 1.1, before the 186 clock
-gates).
+check found 99.4% of the 5,406.1 um of clock trunk on M5 to M7 in the final DEF
+of the release 1.4 layout, against the specification's 95% (scripts/check_trunk.py).
 
 Your timing must apply the same set-up, so that it sees the block as the
 block's sign-off sees it. Derive longlife.tcl on your installation as above and

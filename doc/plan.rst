@@ -677,12 +677,16 @@ that the tree builder leaves more than 80 um from its driver is pulled towards
 it, to 62 um or as far as keeps its own loads within 80 um, and grows to at
 least BUFx8 for its longer net; a repeater added there instead put a buffer's
 delay on branches that are already the latest. After the tree is built, the
-repairs keep the registers where the tree found them: the routing stage's setup
+repairs keep the registers where the tree found them. The routing stage's setup
 repair rebuilds no cones of logic, since it placed the cells of a rebuilt cone
-anew, registers among them. A memory's clock passes its own gate and a buffer
-after the registers' gates are balanced, so it can come late: the final stage
-takes the clock of each memory whose read path is within the setup margin
-earlier, with the gate in SLVT and the gate's driver at BUFx12 or more.
+anew, registers among them, and the final stage holds registers and clock gates
+in place while it legalizes its edits. A memory's clock passes its own gate and
+a buffer after the registers' gates are balanced, so it can come late. The final
+stage takes the clock of each memory whose read path is within the setup margin
+earlier, with the gate in SLVT and the gate's driver grown to BUFx12. The grown
+driver moves to the nearest free place within 15 um, or keeps its size where
+there is none, because the channels beside the bank memories are full and a
+grown cell that overlaps its neighbours would send one of them up to 50 um away.
 
 The insertion delay is kept short because the derates turn every unshared
 picosecond of it into skew, and because a port path is timed from the mean

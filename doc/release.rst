@@ -1,6 +1,110 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Tigress-STE, commit e8b0059, holds the clock trunk on M5 to M7 as
+the specification asks: 99.4% of its 5,406.1 um, against 94.1% on release 1.3.
+The RTL, the netlist (119,192 cells), the outline, the pins and the pin order are
+those of release 1.3, and the released bench passes unchanged.
+
+* The routing stage holds every trunk net of both clocks to M5 to M7. The
+  router's layer range for clock nets had left the nets into the clock gates
+  free, since they reach a clock pin, and had given the nets inside one routing
+  cell no global route, so 314 um of the trunk lay on M2 to M4. Now 33 um do,
+  on the ways into pins.
+* The final stage holds registers and clock gates in place while it legalizes
+  its edits, and moves a memory clock driver that it grows to BUFx12 to the
+  nearest free place within 15 um, or leaves it at its size where there is
+  none. The channels over the bank memories are full, and legalization had
+  moved a bank drain register 49.6 um from its leaf buffer, which put its
+  clock pin at 69.5 ps at SS.
+
+The clock tree and the stages before it are those of release 1.3. The run record
+is runs/trunk_release14.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Clock trunk on M5 to M7 (own check)
+     - 94.1% of 5,361.3 um
+     - 99.4% of 5,406.1 um
+   * - Setup and hold at sign-off
+     - +8.3 ps, +3.4 ps
+     - +5.7 ps, +11.7 ps
+   * - Skew over all core_clk sinks at SS, TT, FF (own check)
+     - 59.1, 48.2, 46.0 ps
+     - 54.9, 43.1, 40.8 ps
+   * - Worst clock pin at SS (own check)
+     - 46.5 ps
+     - 49.6 ps
+   * - Power in the workload, standard cells
+     - 253.5 mW, 66.4 mW
+     - 252.8 mW, 65.6 mW
+   * - Static IR drop, VDD and VSS
+     - 0.99%, 0.94%
+     - 1.10%, 0.89%
+   * - Outputs under the stand-alone SDCs, setup at SS and hold at FF (own check)
+     - +5.7 ps, +11.0 ps
+     - +5.9 ps, +11.9 ps
+   * - SLVT share of standard cells (own check)
+     - 16.1%
+     - 12.7%
+   * - Hold buffers
+     - 16,509
+     - 15,528
+
+Verdict
+~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8
+HANDOFF_THREADS=8`` on a clean clone of commit e8b0059 with an empty build
+folder rebuilt synthesis, the layout (final DEF md5 c3620cb5) and the hand-off
+views, and its sign-off run ended SIGNOFF PASS with 29 groups passed and nothing
+open, among them the goals (252.8 mW and 65.6 mW in standard cells, against 260
+and 72 mW), drc, lvs, ir (1.10% on VDD, 0.89% on VSS), equivalence, gate-level
+simulation, mutants (27 of 30 and 18 of 20 caught, 90% each), the record and the
+rebuilt views, with the LEF abstract equal to release 1.1's. Setup and hold at
+sign-off are +5.7 ps at SS and +11.7 ps at FF. The run took 86 minutes (01:43 to
+03:09; runs/trunk_release14.rst, section Release run). Its lock group had
+nothing to compare in that clone; ``signoff run --only lock`` on a checkout of
+the same commit beside the locked copies passed. The own checks of the same
+build passed on the long-life set-up, the four-state reset, SLVT (12.7%), the
+trunk (99.4% on M5 to M7), skew at every corner (54.9 ps at SS, worst clock pin
+49.6 ps), scan flush, equivalence and the outputs under the stand-alone SDCs
+(+5.9 ps of setup at SS on ``pos_data[1]``, +11.9 ps of hold at FF on
+``axil_rdata[21]``). Release 1.4 is signed off by the sign-off command, and every
+own check passes.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The worst clock pin reads 49.6 ps at SS (``g_bank[12].u_bank_unit.wb_carry[5]``),
+  0.4 ps under the 50 ps limit.
+* Banks 12 and 14 keep their memory clock drivers at BUFx4, since no free place
+  within 15 um holds a BUFx12. Bank 12's read path into ``wb_sum[55]`` is the
+  worst setup end of the flow (+2.9 ps).
+* The registers' insertion delay at SS without derates runs from 300.4 to 350.0
+  ps (mean 322.8), over the specification's 320 ps (``make clock-report
+  CLOCK_STAGE=final``); with derates, 334.8 to 389.7 ps.
+* The placement repairs were probed, not reworked: slew chains of RVT buffers
+  along wide enables (``drain_tready`` into 256 load enables, eleven buffers,
+  660 ps) start the setup repair's buffers. Fanout trees for the wide enables in
+  the RTL or in synthesis were not made.
+* Memory power and paths through the memories rest on the fakeram views
+  (typical only, derates 1.177 and 0.873) and are estimates.
+* The tile rate is measured with zero patches, so every placement is a
+  fallback, and with the next tile's pairs early in the tile, where the second
+  pair waits about 6,000 cycles behind the busy patch buffer (560,906 cycles a
+  tile with the pairs after windows 100 and 300).
+* The tile crossing of the reset sweep, the unit benches and the block's own
+  benches run in the test command only.
+* Only the R0 orientation was signed off.
+
 Release 1.3
 -----------
 

@@ -422,3 +422,48 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - drc pass; own trunk FAIL (94.1%)
      - L 99,293
+   * - Trunk held to M5 to M7, first layout (commit d20912c)
+     - trunk_release14.rst
+     - final stage
+     - +9.0 (flow)
+     - not read
+     - +11.9 (flow)
+     - 0
+     - not judged; trunk 99.4%; own clock-net slew FAIL (69.5 ps at SS)
+     - L 99,293
+   * - Trunk held, registers held in the final stage's legalization
+     - trunk_release14.rst
+     - final stage
+     - -24.7 (flow)
+     - not read
+     - +9.9 (flow)
+     - 0
+     - not judged
+     - L 99,293
+   * - Trunk held, memory clock drivers grown only into free sites beside them
+     - trunk_release14.rst
+     - final stage
+     - -10.0 (flow)
+     - not read
+     - +11.9 (flow)
+     - 0
+     - not judged
+     - L 99,293
+   * - Trunk held, grown memory clock driver moved to free room (commit 9cbcbb9), sign-off slack, electrical
+     - trunk_release14.rst
+     - sign-off, some groups
+     - +5.7
+     - 0
+     - +11.7
+     - 0
+     - not judged; trunk 99.4%, skew 54.9 ps
+     - L 99,293
+   * - Release run, commit e8b0059 (make signoff, release bars)
+     - trunk_release14.rst
+     - sign-off
+     - +5.7
+     - 0
+     - +11.7
+     - 0
+     - drc pass; own checks pass, trunk 99.4%
+     - L 99,293

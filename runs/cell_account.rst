@@ -406,3 +406,27 @@ stage's hold repair adds 1,362 that pad 2,241 ends which met hold by too little
 for coupling, so the final layout holds 16,509 against 11,794. Repair buffers
 fell from 64,562 to 61,100. The registers rose by 64, mostly the forward flags
 that now travel through the delay lines of the FFT's stages.
+
+Release 1.4
+-----------
+
+The layout of release 1.4 (final DEF md5 c3620cb5, the same netlist), by ``make
+cell-account`` on the build whose final DEF equals the release run's::
+
+   kind               floorplan       place         cts       route         eco       final
+   logic                  90583       88446       86432       86432       86432       86432
+   ties                       1          22          22          22          22          22
+   registers              28374       28374       28374       28374       28374       28374
+   clock gates              186         186         186         186         186         186
+   memories                  48          48          48          48          48          48
+   clock buffers              0           0        2120        2120        2120        2120
+   hold buffers               0          27        8621       13348       14971       15528
+   port buffers               0         808         808         808         808         808
+   repair buffers             0       55607       61010       61253       61285       61332
+   repair logic               0        1189        2468        2468        2468        2468
+   taps                   14825       14825       14825       14825       14825       14825
+   fill and decap             0           0           0      138773      138285      137916
+
+The stages up to the clock tree are those of release 1.3. With the trunk held to
+M5 to M7 the routing stage ends with 13,348 hold buffers instead of 14,422, and
+the final layout holds 15,528 against 16,509.
