@@ -687,6 +687,13 @@ earlier, with the gate in SLVT and the gate's driver grown to BUFx12. The grown
 driver moves to the nearest free place within 15 um, or keeps its size where
 there is none, because the channels beside the bank memories are full and a
 grown cell that overlaps its neighbours would send one of them up to 50 um away.
+The clock nets' transition, at most 50 ps at every load pin, is judged on the
+wires as sign-off extracts them. That extraction keeps a long wire as one
+resistor with its couplings at one end, so it reads a slower edge at the far end
+of a long clock wire than the place-and-route tool's own extraction, which cuts
+the wire into pieces. The final stage reads its layout that way and grows the
+driver of any clock pin over 48 ps there, and stops if a pin is still over
+50 ps on the final layout.
 
 The insertion delay is kept short because the derates turn every unshared
 picosecond of it into skew, and because a port path is timed from the mean

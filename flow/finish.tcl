@@ -12,6 +12,13 @@ set lumped_slew_buffer BUFx6f_ASAP7_75t_L
 set data_slew_limit 80.0
 # Clock pins over this slew (ps) at SS get a larger driver, below the clock nets' limit of 50 ps
 set clock_slew_aim 46.0
+set clock_slew_limit 50.0
+# Clock pins over this slew (ps) under sign-off's own reading of the wires get a larger driver
+# too. At 46 ps there, the bank 12 write-back leaf buffer (46.9 ps at its registers) grew from
+# BUFx4 to BUFx16f, and the earlier edge at wb_sum[55] cost 20.6 ps of setup (trial S1).
+set signoff_clock_slew_aim 48.0
+# Sign-off's extraction (scripts/extract_spef.tcl) runs in OpenROAD
+set signoff_extract_tool {openroad -no_splash -no_init -exit}
 # Hold (ps) that a path keeps above the hold margin when a hold buffer is taken out for setup
 set hold_trade_spare 3.0
 # A memory's grown clock driver moves to a free place at most this far (um)
@@ -152,6 +159,59 @@ proc upsize_slew_drivers {report {only_limit ""}} {
   }
   return $upsized
 }
+# Drivers of clock pins over the aim (ps) grow, a size a round for as many rounds as given while
+# any grows, and the count of sizes taken comes back
+proc upsize_clock_drivers {aim rounds} {
+  set upsized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set_max_transition -clock_path $aim [all_clocks]
+    tee -variable slew_report -quiet {report_check_types -max_slew -violators}
+    set more [upsize_slew_drivers $slew_report $aim]
+    incr upsized $more
+    if {!$more} break
+  }
+  return $upsized
+}
+
+# Read the layout's wires as sign-off extracts them (scripts/extract_spef.tcl), from the DEF
+# given, into the SPEF given and then the timer; the layout as it stands is written to the DEF
+# first unless told it is there
+proc read_signoff_parasitics {def spef {write 1}} {
+  global longlife_dir layout_dir repo_dir signoff_extract_tool
+  set log [file rootname $spef].log
+  file delete -force $spef
+  if {$write} {
+    write_def $def
+  }
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef LAYOUT_DIR=$layout_dir LONGLIFE_DIR=$longlife_dir \
+      {*}$signoff_extract_tool [file join $repo_dir scripts extract_spef.tcl] >& $log} message]} {
+    error "finish: sign-off's extraction of $def failed ($message), see $log"
+  }
+  if {![file isfile $spef]} {
+    error "finish: sign-off's extraction wrote no $spef, see $log"
+  }
+  read_spef $spef
+  puts "finish: wires of $def read as sign-off extracts them"
+}
+
+# Clock pins over the given slew (ps) in the timer's report, as {pin slew} pairs
+proc clock_slew_over {limit} {
+  set_max_transition -clock_path $limit [all_clocks]
+  tee -variable report -quiet {report_check_types -max_slew -violators}
+  set pins {}
+  set parsed 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s*(\(VIOLATED\))?\s*$} $line -> pin pin_limit slew]} continue
+    incr parsed
+    if {abs($pin_limit - $limit) > 0.01} continue
+    lappend pins [list $pin $slew]
+  }
+  if {!$parsed && [regexp {VIOLATED} $report]} {
+    error "finish: no line of the slew report could be read"
+  }
+  return $pins
+}
+
 # Move a cell to the nearest free place in the rows within the reach (um) that holds the given
 # width, and return the distance moved (um), or -1 when there is none
 proc move_to_room {inst width reach} {
@@ -294,13 +354,7 @@ set upsized [upsize_slew_drivers $slew_report]
 # Clock pins go on to $clock_slew_aim ps, four more sizes at most: after one size up, the
 # repair rounds below left a clock pin of a gated tree at 51.1 ps at SS, and with two, the far
 # pin of a BUFx24 read 50.0 ps after its feeder went from BUFx4 to BUFx5 (trial E17)
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set_max_transition -clock_path $clock_slew_aim [all_clocks]
-  tee -variable slew_report -quiet {report_check_types -max_slew -violators}
-  set more [upsize_slew_drivers $slew_report $clock_slew_aim]
-  incr upsized $more
-  if {!$more} break
-}
+incr upsized [upsize_clock_drivers $clock_slew_aim 4]
 
 puts "finish: $upsized drivers upsized for slew"
 read_constraints
@@ -369,6 +423,43 @@ if {[llength $long_pins]} {
     $min_routing_layer $max_routing_layer $eco_route_time_limit
 }
 
+# Clock pins under sign-off's reading
+# Sign-off's extraction keeps a long wire as one resistor with its couplings at one end, so it
+# reads slower edges at the far end of long clock wires than the extraction above: 55.0 ps at
+# SS against 46.1 at the input of clkbuf_2_0_0__032434_ on release 1.4's layout, the far end of
+# 72 um of M5 to M7 wire from a BUFx8. The drivers of clock pins over the aim in that reading
+# grow as above, four sizes at most in a pass, and a repair round follows each pass, since a
+# larger driver moves its registers' clock edge earlier.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set signoff_def [file join $layout_dir finish_signoff.def]
+  set signoff_spef [file join $layout_dir finish_signoff.spef]
+  read_signoff_parasitics $signoff_def $signoff_spef
+  set over [clock_slew_over $signoff_clock_slew_aim]
+  puts "finish: [llength $over] clock pins over $signoff_clock_slew_aim ps under sign-off's reading (pass $pass)"
+  foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
+    puts [format "finish:   %s %.2f ps" {*}$item]
+  }
+  if {![llength $over]} break
+  route_edits_begin
+  set grown [upsize_clock_drivers $signoff_clock_slew_aim 4]
+  puts "finish: $grown clock drivers upsized under sign-off's reading (pass $pass)"
+  read_constraints
+  unset_path_exceptions -setup -to $scan_inputs
+  unset_path_exceptions -hold -to $scan_inputs
+  set_propagated_clock [all_clocks]
+  route_edits_end "clock drivers upsized under sign-off's reading"
+  if {!$grown} break
+  pnr_extract_for_timing $extraction_rules
+  pnr_repair_routed 1 $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction_rules \
+    $min_routing_layer $max_routing_layer $eco_route_time_limit
+}
+file delete $signoff_def $signoff_spef
+read_constraints
+unset_path_exceptions -setup -to $scan_inputs
+unset_path_exceptions -hold -to $scan_inputs
+set_propagated_clock [all_clocks]
+pnr_extract_for_timing $extraction_rules
+
 # Stop on a router marker left by the repair
 set finish_drc [file join $layout_dir finish_drc.rpt]
 file delete -force $finish_drc
@@ -410,6 +501,18 @@ set long_pins [lumped_slew_pins [file join $layout_dir final.spef] $layout_dir $
 file delete [file join $layout_dir lumped.spef]
 if {[llength $long_pins]} {
   error "finish: [llength $long_pins] data pins over $data_slew_limit ps under the lumped reading"
+}
+
+# Stop on a clock pin over the clock nets' limit when the final layout is read as sign-off
+# extracts it (final_signoff.spef, which the own skew check reads)
+read_signoff_parasitics [file join $layout_dir final.def] [file join $layout_dir final_signoff.spef] 0
+set over [clock_slew_over $clock_slew_limit]
+puts "finish: [llength $over] clock pins over $clock_slew_limit ps under sign-off's reading"
+foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
+  puts [format "finish:   %s %.2f ps" {*}$item]
+}
+if {[llength $over]} {
+  error "finish: [llength $over] clock pins over $clock_slew_limit ps under sign-off's reading"
 }
 
 # Layout gate figures of the delivered layout, which make check-layout judges

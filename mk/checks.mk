@@ -4,8 +4,9 @@ CHECK_DIR = $(BUILD)/checks
 CHECK_DEF ?= $(BUILD)/layout/final.def
 CHECK_DEF_NETLIST = $(CHECK_DIR)/$(basename $(notdir $(CHECK_DEF))).v
 CHECK_NETLIST ?= $(CHECK_DEF_NETLIST)
-# The layout's own extracted parasitics; with none, the skew check estimates from placement
-CHECK_SPEF ?= $(wildcard $(CHECK_DEF:.def=.spef))
+# The layout's parasitics as sign-off extracts them, which the final stage writes beside its
+# DEF; the skew check reads them and fails without them
+CHECK_SPEF ?= $(CHECK_DEF:.def=_signoff.spef)
 CHECK_CORNERS ?= ss tt ff
 SLVT_SOURCE ?= $(CHECK_DEF)
 CHECK_LONGLIFE_DIR = $(abspath $(BUILD)/longlife)
@@ -42,6 +43,7 @@ equiv: equiv-layout
 # Skew over all core_clk sinks, one run a corner
 check-skew: longlife
 	@mkdir -p $(CHECK_DIR)
+	@test -f $(CHECK_SPEF) || { echo "check-skew: FAIL: no parasitics $(CHECK_SPEF)"; exit 1; }
 	@status=0; for corner in $(CHECK_CORNERS); do \
 	  echo "check-skew: $(CHECK_DEF) at $$corner"; \
 	  SKEW_DEF=$(CHECK_DEF) SKEW_SPEF=$(CHECK_SPEF) SKEW_CORNER=$$corner LONGLIFE_DIR=$(CHECK_LONGLIFE_DIR) \

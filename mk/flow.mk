@@ -12,7 +12,7 @@ inputs_place = $(LAYOUT_DIR)/floorplan.odb flow/place.tcl scripts/scan_stitch.tc
 inputs_cts = $(LAYOUT_DIR)/place.odb flow/cts.tcl scripts/clock_trunk.tcl scripts/scan_stitch.tcl $(LAYOUT_COMMON)
 inputs_route = $(LAYOUT_DIR)/cts.odb flow/route.tcl scripts/clock_trunk.tcl $(LAYOUT_COMMON)
 inputs_eco = $(LAYOUT_DIR)/route.odb flow/eco.tcl $(LAYOUT_COMMON)
-inputs_final = $(LAYOUT_DIR)/eco.odb flow/finish.tcl scripts/lumped_slew.tcl scripts/hold_trade.tcl scripts/register_ends.tcl scripts/lump_spef.py $(LAYOUT_COMMON)
+inputs_final = $(LAYOUT_DIR)/eco.odb flow/finish.tcl scripts/extract_spef.tcl scripts/cut_resistance.tcl scripts/lumped_slew.tcl scripts/hold_trade.tcl scripts/register_ends.tcl scripts/lump_spef.py $(LAYOUT_COMMON)
 inputs_gds = $(LAYOUT_DIR)/final.def scripts/merge_gds.py $(CELL_GDS) $(KLAYOUT_TECH) $(LAYOUT_COMMON)
 
 .PHONY: floorplan place cts route eco gds layout check-floorplan check-floorplan-bad check-layout check-layout-bad \

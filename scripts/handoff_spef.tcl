@@ -13,30 +13,9 @@ read_lefs
 read_def [file join $layout_dir final.def]
 puts "handoff_spef: read [file join $layout_dir final.def]"
 
-# Take the cut resistances from the platform's wire settings
-# The technology LEF has none. A cut layer that the settings leave out takes the
-# value of the cut below it (V9 gets V8's), and V0 stays at zero.
-set handle [open [file join $platform_dir setRC.tcl]]
-set via_kohm [dict create]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via value]} {
-    dict set via_kohm $via $value
-  }
-}
-close $handle
-if {![dict size $via_kohm]} {
-  error "handoff_spef: no via resistance in [file join $platform_dir setRC.tcl]"
-}
-set ohms 0.0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "CUT"} continue
-  set name [$layer getName]
-  if {[dict exists $via_kohm $name]} {
-    set ohms [expr {[dict get $via_kohm $name] * 1000.0}]
-  }
-  $layer setResistance $ohms
-  puts [format "handoff_spef: cut %s %.1f ohm" $name $ohms]
-}
+# Take the cut resistances from the platform's wire settings (scripts/cut_resistance.tcl)
+source [file join $repo_dir scripts cut_resistance.tcl]
+kit_cut_resistance $platform_dir handoff_spef
 
 # Extract once with the kit's only rule set, and write it for every timing corner
 define_process_corner -ext_model_index 0 X
