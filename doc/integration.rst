@@ -7,10 +7,10 @@ team. The port list, the streams and the registers are in the Tigress-STE
 interface document, and the function in the Tigress-STE specification.
 
 Figures name the run that made them. "The release run" is ``make signoff``
-with the release bars on a clean checkout of the release 1.4 commit e8b0059
-(runs/trunk_release14.rst, section Release run), which rebuilt the layout, the
+with the release bars on a clean checkout of the release 1.5 commit 3d98c03
+(runs/clock_slew_release15.rst, section Release run), which rebuilt the layout, the
 views and the own checks from the RTL. The views in the repository are that
-run's. Releases 1.0 to 1.3 are described in the release notes; the outline, the
+run's. Releases 1.0 to 1.4 are described in the release notes; the outline, the
 pins and their order are unchanged since release 1.0. "The flow run" is the
 layout flow of release 1.0 (commit 4287153), whose outline, pins and supply
 straps every later layout keeps.
@@ -138,7 +138,7 @@ where 3 outputs missed setup at SS and 10 missed hold at FF by up to 4.2 ps. The
 layouts since release 1.2 close the outputs under both readings: the final stage
 repairs them with that credit taken away, and ``make check-outputs`` times the
 final layout flat under the stand-alone SDC of SS and of FF. In the release run
-every output met both, the worst at +5.9 ps of setup at SS (``pos_data[1]``)
+every output met both, the worst at +8.8 ps of setup at SS (``pos_data[1]``)
 and +11.9 ps of hold at FF (``axil_rdata[21]``). Time them with the stand-alone
 SDCs.
 
@@ -160,15 +160,15 @@ SDCs.
    * - core_clk
      - TT
      - 273.6
-     - 252.9 to 295.9
-     - 218.3
-     - 201.3 to 240.2
+     - 252.9 to 295.2
+     - 218.2
+     - 201.3 to 237.8
    * - core_clk
      - FF
      - 227.6
-     - 207.6 to 248.4
+     - 207.6 to 245.0
      - 182.9
-     - 166.5 to 202.8
+     - 166.5 to 199.8
    * - cfg_clk
      - SS
      - 359.3
@@ -552,7 +552,7 @@ The block's constraints source longlife.tcl from ``LONGLIFE_DIR``, or from
 build/longlife when it is unset. ``make check-longlife`` checks that both mode
 files carry the derived figures, and it passes on this installation. The trunk
 check found 99.4% of the 5,406.1 um of clock trunk on M5 to M7 in the final DEF
-of the release 1.4 layout, against the specification's 95% (scripts/check_trunk.py).
+of the release 1.5 layout, against the specification's 95% (scripts/check_trunk.py).
 
 Your timing must apply the same set-up, so that it sees the block as the
 block's sign-off sees it. Derive longlife.tcl on your installation as above and

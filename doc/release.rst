@@ -1,6 +1,130 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of Tigress-STE, commit 3d98c03, holds the transition on clock nets
+under 50 ps at every load pin when the wires are read as sign-off extracts them.
+On release 1.4's layout one pin was over: ``clkbuf_2_0_0__032434_/A``, the
+input of a gated-tree buffer at the far end of 72 um of M5 to M7 wire from a
+BUFx8, at 55.0 ps at SS (``tigress_ste:electrical:slew/func/SS`` and
+``slew/shift/SS``). The RTL, the netlist (119,192 cells), the outline, the pins,
+the pin order and the layout up to the ECO stage are those of release 1.4, and
+the released bench passes unchanged.
+
+* The place-and-route tool's extraction cuts a long wire into pieces of about
+  50 ohms; sign-off's keeps it as one resistor with its couplings at the far
+  end, and reads a slower edge there (55.0 against 46.1 ps on that pin). The
+  final stage now reads its layout through sign-off's extraction
+  (scripts/extract_spef.tcl), grows the driver of each clock pin over 48 ps
+  in that reading, and stops if a clock pin is still over 50 ps on the final
+  layout. On this layout it grew ``clkbuf_1_0_0__032434_`` from BUFx8 to
+  BUFx16f.
+* The own skew check reads the final layout's wires as sign-off extracts them
+  (final_signoff.spef, written by the final stage), and fails without them.
+  On release 1.4's layout it fails on the pin above (55.0 ps, 1 pin over); it
+  had passed that layout at 49.6 ps on the flow's extraction. The sign-off
+  command installed here (1.6d) passes its electrical group on that layout, so
+  the clock-path limit of the SDC rests on the own skew check.
+
+The run record is runs/clock_slew_release15.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Worst clock-net pin at SS under sign-off's extraction (own check)
+     - 55.0 ps (``clkbuf_2_0_0__032434_/A``)
+     - 47.0 ps (``clkbuf_leaf_3__032415_/A``)
+   * - Skew over all core_clk sinks at SS, TT, FF under sign-off's extraction (own check)
+     - 56.3 ps at SS
+     - 56.3, 43.7, 43.4 ps
+   * - Setup and hold at sign-off
+     - +5.7 ps, +11.7 ps
+     - +7.4 ps, +11.7 ps
+   * - Setup and hold in the flow
+     - +2.9 ps, +11.9 ps
+     - +2.9 ps, +11.9 ps
+   * - Power in the workload, standard cells
+     - 252.8 mW, 65.6 mW
+     - 252.8 mW, 65.6 mW
+   * - Static IR drop, VDD and VSS
+     - 1.10%, 0.89%
+     - 1.10%, 0.89%
+   * - Clock trunk on M5 to M7 (own check)
+     - 99.4% of 5,406.1 um
+     - 99.4% of 5,406.1 um
+   * - Outputs under the stand-alone SDCs, setup at SS and hold at FF (own check)
+     - +5.9 ps, +11.9 ps
+     - +8.8 ps, +11.9 ps
+   * - SLVT share of standard cells (own check)
+     - 12.7%
+     - 12.7%
+   * - Hold buffers
+     - 15,528
+     - 15,528
+
+Verdict
+~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8
+HANDOFF_THREADS=8`` on a clean clone of commit 3d98c03 with an empty build
+folder rebuilt synthesis, the layout (final DEF md5 bbc95eb1) and the hand-off
+views, and its sign-off run ended SIGNOFF PASS with 29 groups passed and nothing
+open, among them the goals (252.8 mW and 65.6 mW in standard cells, against 260
+and 72 mW), electrical, drc, lvs, ir (1.10% on VDD, 0.89% on VSS), equivalence,
+gate-level simulation, mutants (27 of 30 and 18 of 20 caught, 90% each), the
+record (18 of 18, without renewal) and the rebuilt views, with the LEF abstract
+unchanged. Setup and hold at sign-off are +7.4 ps at SS and +11.7 ps at FF. The
+run took 83 minutes (19:31 to 20:54; runs/clock_slew_release15.rst, section
+Release run). Its lock group had nothing to compare in that clone;
+``signoff run --only lock`` on a checkout of the same commit beside the locked
+copies passed. The own checks of the same build passed on the long-life set-up,
+the four-state reset, SLVT (12.7%), the trunk (99.4% on M5 to M7), skew at every
+corner (56.3 ps at SS, worst clock-net pin 47.0 ps, both on the wires as
+sign-off extracts them), scan flush, equivalence and the outputs under the
+stand-alone SDCs (+8.8 ps of setup at SS on ``pos_data[1]``, +11.9 ps of hold at
+FF on ``axil_rdata[21]``). Release 1.5 is signed off by the sign-off command,
+and every own check passes.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The sign-off command installed here (1.6d) does not report the SDC's limit on
+  clock-path transition: its electrical group passed release 1.4's layout with
+  ``clkbuf_2_0_0__032434_/A`` at 55.0 ps. The own skew check judges that limit
+  in its place, on the wires as sign-off extracts them, at every load pin of
+  every clock net and at each corner.
+* The worst clock-net pin reads 47.0 ps at SS (``clkbuf_leaf_3__032415_/A``),
+  3.0 ps under the limit. The final stage grows drivers only over 48 ps in
+  sign-off's reading: at 46 ps it also grew the bank 12 write-back leaf buffer
+  and lost 20.6 ps of setup (runs/clock_slew_release15.rst, trial S1).
+* Skew at SS reads 56.3 ps on the wires as sign-off extracts them, 3.7 ps under
+  the 60 ps limit; the flow's extraction had read 54.9 ps on the same clock
+  tree.
+* Banks 12 and 14 keep their memory clock drivers at BUFx4, since no free place
+  within 15 um holds a BUFx12. Bank 12's read path into ``wb_sum[55]`` is the
+  worst setup end of the flow (+2.9 ps).
+* The registers' insertion delay at SS without derates runs from 300.4 to 350.0
+  ps (mean 322.8), over the specification's 320 ps (``make clock-report
+  CLOCK_STAGE=final``); with derates, 334.8 to 389.7 ps.
+* The placement repairs were probed, not reworked: slew chains of RVT buffers
+  along wide enables (``drain_tready`` into 256 load enables, eleven buffers,
+  660 ps) start the setup repair's buffers. Fanout trees for the wide enables in
+  the RTL or in synthesis were not made.
+* Memory power and paths through the memories rest on the fakeram views
+  (typical only, derates 1.177 and 0.873) and are estimates.
+* The tile rate is measured with zero patches, so every placement is a
+  fallback, and with the next tile's pairs early in the tile, where the second
+  pair waits about 6,000 cycles behind the busy patch buffer (560,906 cycles a
+  tile with the pairs after windows 100 and 300).
+* The tile crossing of the reset sweep, the unit benches and the block's own
+  benches run in the test command only.
+* Only the R0 orientation was signed off.
+
 Release 1.4
 -----------
 

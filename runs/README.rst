@@ -467,3 +467,30 @@ derates, scan flops, clock gates and uncertainty; hold is at FF.
      - 0
      - drc pass; own checks pass, trunk 99.4%
      - L 99,293
+   * - Clock drivers grown at 46 ps under sign-off's reading, from the release 1.4 ECO database (trial S1)
+     - clock_slew_release15.rst
+     - final stage
+     - -17.7 (flow)
+     - -45.2 (flow)
+     - +11.9 (flow)
+     - 0
+     - not judged
+     - L 99,293
+   * - Clock drivers grown at 48 ps under sign-off's reading (trial S2; commit 4aac81f), sign-off slack, electrical
+     - clock_slew_release15.rst
+     - sign-off, some groups
+     - +7.4
+     - 0
+     - +11.7
+     - 0
+     - not judged; own clock-net slew 47.0 ps, skew 56.3 ps
+     - L 99,293
+   * - Release run, commit 3d98c03 (make signoff, release bars)
+     - clock_slew_release15.rst
+     - sign-off
+     - +7.4
+     - 0
+     - +11.7
+     - 0
+     - drc pass; own checks pass, clock-net slew 47.0 ps under sign-off's extraction
+     - L 99,293

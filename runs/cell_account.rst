@@ -430,3 +430,12 @@ cell-account`` on the build whose final DEF equals the release run's::
 The stages up to the clock tree are those of release 1.3. With the trunk held to
 M5 to M7 the routing stage ends with 13,348 hold buffers instead of 14,422, and
 the final layout holds 15,528 against 16,509.
+
+Release 1.5
+-----------
+
+The layout of release 1.5 (final DEF md5 bbc95eb1, the same netlist), by ``make
+cell-account`` on the build whose final DEF equals the release run's, counts the
+same cells of every kind at every stage as release 1.4's: 15,528 hold buffers,
+2,120 clock buffers and 350,059 instances in the final layout. Its final stage
+changed one cell's size, ``clkbuf_1_0_0__032434_`` from BUFx8 to BUFx16f.
